@@ -455,7 +455,9 @@ a synchronous reset, and the handshake outputs fall on a clock edge.
    * - ``core_rst_n`` alone
      - 40 ``core_clk`` cycles and 4 ``hclk`` cycles
      - Within three ``core_clk`` edges of assertion ``desc_ready``,
-       ``issue_valid`` and ``retire_valid`` are low. Every context, way,
+       ``issue_valid`` and ``retire_valid`` are low; before that they may
+       hold any value, and no transfer takes place while ``core_rst_n`` is
+       low. Every context, way,
        ready-queue entry, reorder queue, counter and the credit count are
        cleared, and the core registers return to their reset values.
        Accesses to core registers get ERROR until the core is out of reset.
