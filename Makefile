@@ -12,7 +12,9 @@ help:
 # flow: OpenROAD-flow-scripts to GDS
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK := $(CURDIR)/build/flow
+# Runs repeat exactly at a fixed thread count.
+FLOW_CORES ?= 6
+FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/mindanao_sched/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 
@@ -20,7 +22,7 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps
 # the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

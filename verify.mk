@@ -20,7 +20,7 @@ model:
 	model/rumur/run.sh
 	model/rumur/run.sh faults
 
-# The RTL checks run beside the flow, which holds its own eight threads.
+# The RTL checks run beside the flow, which holds its own six threads.
 ci:
 	mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci \

@@ -8,3 +8,7 @@ full_flow_depth48_cts,0a4c3f7 RTL with the flow of this pass,clock tree,45.2,0,3
 full_flow_depth48_grt,0a4c3f7 RTL with the flow of this pass,global route (lost),-80.2,,-72.9,0,,,,figures before repair; 2516 hold buffers added; stage failed in its closing report before writing the database
 full_flow_depth32_cts,70a8fb8,clock tree,49.9,0,4.7,,,12017.2,58905,worst over slow and fast after repair; 2468 hold buffers; SLVT 14.8%; latency 426 to 509 ps slow
 full_flow_depth32_grt,70a8fb8,global route,11.7,0,-22.2,27,,,63251,worst over slow and fast after repair; core_clk spread 148 ps and clock-pin slew 101 ps after clocks opened to M2; overflow at SRAM channel mouths; instances count cells without taps
+clock_gate_spread_cts,6f2cbd5 with clock gates moved to their flops,clock tree,50.6,0,2.7,,,,60454,first pass placement; 4923 hold buffers; latency 405 to 493 ps slow; clock-pin slew 53.1 ps
+clock_gate_spread_grt,6f2cbd5 with clock gates moved to their flops,global route (failed),,,,38,,,,incremental route after repair_design stopped with GRT-0116 after 58 min
+grt_derated,6f2cbd5 with gate spread and M4-M7 derated 15%,global route,45.4,0,4.2,0,,,61260,first pass placement; clock-pin slew 88.6 ps over slow and fast; spread 95 ps slow
+grt_pin_edges,6f2cbd5 with gate spread; derating; pin-edge blockages,global route,45.9,0,5.0,0,,,60734,new floorplan and placement on six threads; 472 hold buffers at global route; clock-pin slew 80.1 ps over slow and fast
