@@ -227,6 +227,11 @@ A gate's enable is the functional enable OR the domain's synchronized reset
 OR ``test_mode``, so gated flops see the synchronous reset. The minimum
 reset length counts the gate latch.
 
+The placer pulls each clock gate toward the logic of its enable, up to
+60 um from its flops. Before the clock tree is built, every gate is moved to
+the centroid of its flops, so that its subtree starts among them and the
+long wire is the enable. Clock nets route on M4 to M7.
+
 Timing budget
 -------------
 
@@ -304,6 +309,12 @@ Macros sit flush with the core edge, never two in one column, with their
 pins facing a channel of at least 5 um kept for hold buffers. The floorplan
 generator finds the macros by name and derives the outline from the
 synthesized area. Signal routing uses M2 to M7.
+
+Every SRAM has its 210 signal pins on its west edge, on M4. A soft placement
+blockage 3 um wide runs along each west edge, with a 3 um band across the
+macro's end toward the middle of the strip, so that pin escapes and the
+corners where the south and north rows meet keep their tracks. Global
+routing overflowed at exactly those places before the blockages.
 
 Power grid
 ----------
