@@ -45,6 +45,13 @@ scheme = "qualified"
 from = ["*u_csr*held_select*", "*u_csr*held_write*", "*u_csr*held_data*", "*u_csr*read_data_core*"]
 reason = "held in flops from the request to the acknowledge; the copy and the read are enabled by the synchronized handshake"
 
+# AHB-Lite inputs that the slave does not use: bursts are taken as single
+# transfers, protection is ignored, and htrans[1] alone starts a transfer
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the specification's AHB-Lite slave takes bursts as single transfers and ignores hprot; only htrans[1] tells an active transfer from idle or busy"
+
 # scan, swapped in after the floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
