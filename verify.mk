@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/mindanao_sched.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: bench coverage mutants model ci signoff
+.PHONY: bench coverage mutants mutant-proofs model ci signoff
 
 # testbench, coverage and mutants on the RTL
 bench:
@@ -14,6 +14,13 @@ coverage:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants -j $(SIGNOFF_CORES)
+
+# Equivalence proofs of the two surviving control mutants, outside CI. 97 is
+# proved at READY_DEPTH 32 (about 20 minutes); 91 stays undecided, because its
+# unit miter assumes facts about admission and issue that no proof covers, so
+# this target fails.
+mutant-proofs:
+	formal/mutants/run.sh 91 97
 
 # Rumur models of the ordering protocol, outside CI
 model:
