@@ -16,7 +16,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants -j $(SIGNOFF_CORES)
 
 # Equivalence proofs of the two surviving control mutants, outside CI. 97 is
-# proved at READY_DEPTH 32 (about 20 minutes); 91 stays undecided, because its
+# proved at READY_DEPTH 32 (about six minutes); 91 stays undecided, because its
 # unit miter assumes facts about admission and issue that no proof covers, so
 # this target fails.
 mutant-proofs:

@@ -86,7 +86,8 @@ the specification, and the test or run that covers it.
      - medium
      - The grid is sized for 850 MHz activity with leakage at the SLVT cap,
        and the base aims at 2.8%.
-     - open: the ir check has not been run on a routed database yet
+     - 1.92% (13.4 mV) static drop at the bumps, sign-off run
+       signoff_first_pass at 820 MHz activity; 850 MHz not yet run
    * - R10
      - No logic between pin and flop was impossible for ``retire_ready``,
        ``hreadyout`` and handshake outputs after a reset.
