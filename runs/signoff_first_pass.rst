@@ -72,3 +72,13 @@ typical view only, so their paths, power and drop are estimates; LVS traces
 metal and vias to the cells' pins but extracts no device, since the kit has
 no LVS deck; the power comes from a run without cell delays; the ``rtl``
 check rests four of 31,951 compare points on 20,000 random cycles.
+
+The project's own checks (``make own-checks``) on the same final database:
+
+.. code-block:: text
+
+   scan_shift_sim: PASS 9 chains, 1253 shift cycles at 10 ns, 70 s
+   xcheck: PASS 1444 samples of desc_ready, issue_valid, retire_valid, hreadyout, hresp known in 400 core cycles after 40 core and 4 fabric reset cycles
+   slvt_share: PASS SLVT is 14.8% of the standard cells (limit 35%, aim 30%)
+   utilization: 57.2% of the core in standard cells and macros, taps and fill not counted
+   utilization: PASS within 49% to 56%      (the floorplan, 52.1%)

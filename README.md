@@ -8,39 +8,54 @@ and retires every descriptor with its result on one of 16 reorder queues in
 arrival order. It is a flat ASAP7 block with 12 two-port SRAM macros, built
 for an 820 MHz core clock and a 250 MHz AHB-Lite control port.
 
-![placement, coloured by unit](runs/placement_depth32.png)
+![routed block, coloured by unit](runs/first_route_units.png)
 
-The placed block at `READY_DEPTH` 32 (run placement_depth32): CSR bridge
-(purple) at the west edge, per-context state (blue), admission (red) around
-the index-table SRAMs, ready queue (green), reorder (orange) toward the east
-pins, SRAMs in dark grey.
+The routed block (run first_route): CSR bridge (purple) at the west edge,
+per-context state (blue), admission (red) around the index-table SRAMs,
+ready queue (green), reorder (orange) toward the east pins, SRAMs in dark
+grey, clock tree and repair buffers in grey. The empty strips west of each
+SRAM keep its pin edge free for routing.
 
-**Status: not signed off.** The RTL, testbench and protocol models are
-complete and pass, and the design is placed on its floorplan with timing
-met at placement and after the clock tree. Routing, GDS and the whole
-sign-off run are not finished, and no RTL freeze has been declared. The figures below
-come from commit 70a8fb8 (placement) and from the bench, coverage and
-mutant runs of the commit that carries this README.
+**Status: not signed off.** The 820 MHz base has been through scan, clock
+tree, routing and GDS, and the whole `signoff run` ends `SIGNOFF OPEN`: 25
+checks pass, and slack, clocks and electrical miss by small margins that
+`signoff/pending` lists. The layout figures below come from the whole
+sign-off run signoff_first_pass, on the layout built from commit 60ab79c;
+the RTL has not changed since commit be33d5b.
+
+## RTL freeze
+
+The RTL is frozen at commit be33d5b, with `READY_DEPTH` 32: 53,100
+synthesized cells (47,562 logic cells and 9,975 registers as sign-off counts
+them), 60,734 placed cells after the tree, repair and taps. The die is
+306.72 x 75.60 um (4.06:1), with a core of 302.40 x 71.28 um that the
+floorplan sizes for 52% utilization of the synthesized area with scan
+counted. From here on an RTL change needs a reason from a report, a review
+or a failing test, and coverage stays in CI.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| descriptors accepted, no shared indices | at least 99.9% of cycles | 100% | bench `test=workload` |
-| issues, no shared indices | at least 99.9% of cycles | 100% | bench `test=workload` |
-| chain gap, write-back to next issue of the index | at most 7 cycles | 5 | bench `test=chain`; 5 under full-rate traffic (`test=ordering`) |
-| chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles | bench `test=ordering` |
-| line and branch coverage | at least 90% | passes (99.8% and 99.1% when first measured) | `make coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | passes; two control survivors (see below) | `make mutants` |
-| core clock | 820 MHz at SS 0.63 V 100 C, 5% OCV | setup WNS +51.5 ps at placement, ideal clocks | placement_depth32 |
-| hold | met at SS and FF | +4.7 ps after the tree (placement parasitics); -22.2 ps after global routing and hold repair | full_flow_first_pass |
-| register clock-pin slew | at most 60 ps at the typical corner | 52.3 ps after the tree, 100.8 ps after global routing moved clock wires onto M2 and M3 (worst over slow and fast; typical not measured) | full_flow_first_pass |
+| descriptors accepted, no shared indices | at least 99.9% of cycles | 100% | signoff_first_pass (bench `test=workload`) |
+| issues, no shared indices | at least 99.9% of cycles | 100% | signoff_first_pass (bench `test=workload`) |
+| chain gap, write-back to next issue of the index | at most 7 cycles | 5 | signoff_first_pass (bench `test=chain`, and 5 under full-rate traffic in `test=ordering`) |
+| chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles | signoff_first_pass (bench `test=ordering`) |
+| line and branch coverage | at least 90% | 99.8% and 99.1% | signoff_first_pass |
+| mutants caught | 85% of 30, 70% of 20 control | 100% and 90%; survivor 97 proved equivalent, 91 undecided | signoff_first_pass, `make mutant-proofs` |
+| core clock setup | 820 MHz at SS 0.63 V 100 C, 5% OCV | WNS -3.3 ps, one endpoint (open) | signoff_first_pass |
+| hold | met at SS, TT and FF | -8.5 ps at FF, 25 endpoints; -2.7 ps at TT, one (open) | signoff_first_pass |
+| register clock-pin slew | at most 60 ps at TT | 77.7 ps, 37 of 9,975 pins over (open) | signoff_first_pass |
+| Liberty slew limits | every pin | 85 clock-gate SE pins on `test_mode` at 374 ps against 320 ps (open) | signoff_first_pass |
+| port registers near the mean clock arrival | within 30 ps or 5% | 53.3 ps port skew, passes | signoff_first_pass |
 | 850 MHz ECO | sign-off at 1.1765 ns | not started | none |
-| SLVT share | at most 35% (base aims at 30%) | 17.0% | placement_depth32 |
-| starting utilization | 52% | 52.1% at the floorplan | placement_depth32 |
-| outline aspect | 4:1 | 306.72 x 75.60 um, 4.06:1 | placement_depth32 |
-| static IR drop | at most 3% per rail (base aims at 2.8%) | not measured by sign-off | none |
-| instances | planned about 50,000, ceiling 100,000 | 53,112 synthesized, 56,269 placed with taps | first_synthesis, placement_depth32 |
+| SLVT share | at most 35% (base aims at 30%) | 14.8% | grt_pin_edges |
+| starting utilization | 52% | 52.1% at the floorplan; 57.8% as sign-off counts the final core | placement_depth32, signoff_first_pass |
+| outline aspect | 4:1 | 306.72 x 75.60 um, 4.06:1 | signoff_first_pass |
+| static IR drop | at most 3% per rail (base aims at 2.8%) | 1.92% (13.4 mV) | signoff_first_pass |
+| power | none set | 85.5 mW on the bench workload, 68.9 mW of it the SRAMs' stated figure | signoff_first_pass |
+| DRC, routing, LVS | clean | clean (LVS traces metal to pins only, the kit has no LVS deck) | signoff_first_pass |
+| instances | planned about 50,000, ceiling 100,000 | 53,100 synthesized, 60,734 placed | signoff_first_pass |
 | ready-queue depth | 32 to 64 | 32 | first_synthesis |
 
 ## What is closed and what is open
@@ -49,41 +64,42 @@ Closed:
 
 - Specification, plan, review table, integration notes and the Rumur models
   (both pass; nine planted faults are each caught).
-- Full-size RTL of every unit, with the fixes of the second plan review:
-  a fairness rule in the select, the AHB front end reset directly by
-  `hresetn`, and both edges of each reset synchronized.
-- Testbench and reference model: `signoff run --only lock,design,bench`,
-  coverage and mutants pass.
-- Constraints for `func` and `shift`, the flow through detailed placement,
-  the floorplan generator, power grid script, scan swap and stitching into
-  nine chains, and the CI checks of constraints, macros, supplies, floorplan
-  and scan. `signoff run --early` on the placed database passes (PARTIAL,
-  nothing failing).
-- The project's own checks (scan shift simulation, four-state reset
-  simulation, SLVT share, utilization), each seen to fail on a bad input.
+- Full-size RTL of every unit, frozen at be33d5b.
+- Testbench and reference model. Bench, coverage, mutants and gate-level
+  runs on the synthesized and final netlists (from three random starts and
+  from all ones) pass in sign-off.
+- Constraints for `func` and `shift`, scan swap and stitching into nine
+  chains, the designed clock tree, global and detailed routing with no
+  overflow and no violation, GDS. Sign-off passes DRC, routing, LVS, grid,
+  macros, placement, equivalence, RTL match, structure, crossings, power,
+  IR drop, corners, parasitics, SDC, constrained, exceptions and goals.
+- The project's own checks (scan shift simulation through every chain,
+  four-state reset simulation, SLVT share, utilization), each seen to fail
+  on a bad input, run under `make signoff`.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- Routing, GDS and a whole `signoff run` in every mode. The clock tree is
-  built (run full_flow_first_pass, commit 70a8fb8: `core_clk` latency 426
-  to 509 ps at the slow corner, setup +49.9 ps and hold +4.7 ps after
-  repair, on placement parasitics). Global routing ends with 27 tracks of
-  overflow at three SRAM channel mouths, setup +11.7 ps and hold -22.2 ps
-  on routed estimates. Opening M2 and M3 to the clock nets cleared the
-  congestion at the context-gate roots but raised the worst clock-pin slew
-  to 100.8 ps, over the 60 ps bar, so the clock routing layers need another
-  attempt. Detailed routing has not finished, so no DRC, extracted timing
-  or IR figure exists.
-- Static IR drop has not been measured on this design by sign-off.
-- RTL freeze is not declared.
+- Setup misses by 3.3 ps on one endpoint at SS, and hold by up to 8.5 ps on
+  25 scan-input endpoints at FF. The flow met both with margin on
+  global-routing estimates; the timing ECO on the routed database that
+  should mend them has not been run.
+- 37 register clock pins are over the 60 ps slew bar at TT (worst 77.7 ps),
+  because the leaf clusters were sized on M5 wire estimates.
+- The `test_mode` net reaches 85 clock-gate SE pins at 374 ps, over
+  Liberty's 320 ps, and four `scan_out` ports have no output buffer because
+  the chains are stitched after the flow buffers the ports.
 - The 850 MHz ECO has not started.
-- Two control mutants survive: a clock gate's reset input on set and way
-  flops that have no reset and are rewritten whenever a context is taken,
-  and a ready-queue entry whose head insert is forced while its clock gate
-  is closed. Neither can change an output, but no proof was obtained.
+- Control mutant 91 (a clock gate's reset term on set and way flops that
+  have no reset and are rewritten whenever a context is taken) survives.
+  Its unit miter passes only under assumptions about admission and issue
+  that no proof covers, so it is undecided. Mutant 97 is proved equivalent
+  at the block's depth.
 - The RTL's own assertions are not qualified by a seen reset, so a run that
   starts from random flop values can fire them in the first two cycles.
   The bench starts from zeros, where this does not happen.
+- Hold repair at the tree inserted about 4,900 buffers once the clock gates
+  stood among their flops, twice as many as before; the cause was not
+  analysed.
 
 ## Notes
 
@@ -95,6 +111,8 @@ Open:
   configuration adds one for it.
 - The SRAMs have a typical view only and take a 10% derate, so timing
   through them is an estimate.
+- The SDC sets no clock-path maximum transition, so the project has no
+  clock-slew script of its own; sign-off measures the clock-pin slew at TT.
 
 ## Documents
 
@@ -124,6 +142,7 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 |---|---|
 | `make ci` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check and its self-test, and `signoff run --early` on the placed database |
 | `make bench`, `make coverage`, `make mutants` | the testbench, coverage and mutants through `signoff` |
+| `make mutant-proofs` | the equivalence proofs of the surviving control mutants (outside CI; fails while mutant 91 is undecided) |
 | `make model` | the Rumur protocol models and their planted faults (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage reruns when the content of its inputs changes |
 | `make handoff` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/handoff/base` |
