@@ -49,3 +49,34 @@ The next trial locks every unchanged cell around detailed placement (set
 LOCKED, then PLACED again), repairs hold with a margin of 2 ps, takes off
 only the wires of nets on new or resized cells, and splits the gated clock
 leaves with ``insert_buffer -load_pins``.
+
+Second trial: locked placement, 2 ps hold margin
+------------------------------------------------
+
+The script was changed as planned, except for the clock leaves, which it
+now leaves alone: every unchanged cell is locked around detailed
+placement, hold is repaired with a 2 ps margin and setup with 5 ps.
+
+.. code-block:: text
+
+   eco before timing: setup WNS -3.3 ps, TNS -3.3 ps, hold WNS -8.5 ps
+   eco: 4 scan_out ports buffered
+   [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+   [INFO RSZ-0046] Found 80 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 81 hold buffers.
+   max displacement           12.6 u
+   eco: 177 nets touched, 89 wires taken off
+       Completing 10% with 0 violations.
+       Completing 40% with 1237693 violations.
+       elapsed time = 00:04:20, memory = 29283.82 (MB).
+
+The edit itself was small, but detailed routing again reported over a
+million violations in its first round, so the count does not come from the
+nets that lost their wires. Detailed routing on a routed database in a
+session of its own (after ``read_db``, with no global routing of its own
+beyond the incremental one) is the suspect: the router may be checking
+every existing wire against guides that it does not have. This was not
+analysed further, and the run was stopped. Nothing was written, so the
+sign-off figures of signoff_first_pass stand. Writing the guides of the
+route stage and reading them back, or running the edit inside the route
+stage before detailed routing, are the next things to try.

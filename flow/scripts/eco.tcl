@@ -1,9 +1,9 @@
 # Timing and electrical ECO on the routed block, on its own extracted parasitics
 #
-# First trial, not yet part of the flow: it reads a copy of 5_route.odb
-# saved as 5_3_routed.odb. Its detailed routing was stopped (run record
-# eco_first_trial), because detailed placement moved thousands of unchanged
-# cells; the next trial locks them.
+# Trial, not yet part of the flow: it reads a copy of 5_route.odb saved as
+# 5_3_routed.odb and would write 5_route.odb for the final stage. Only new
+# and resized cells may move. Detailed routing of both trials was stopped
+# (run record eco_first_trial).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] flow_report.tcl]
 load_design 5_3_routed.odb 5_route.sdc
@@ -30,40 +30,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock leaves. The leaves were clustered on M5 wire estimates and routed
-# slower, so 37 register clock pins read over 60 ps at TT in sign-off. A
-# leaf buffer whose sinks see more than 75 ps at the slow corner becomes the
-# strongest clock buffer; hold repair below then sees the new latency.
-set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set upsized 0
-foreach net [$block getNets] {
-  if { [$net getSigType] != "CLOCK" } {
-    continue
-  }
-  set driver ""
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-      continue
-    }
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if { $pin != "NULL" && [[$iterm getMTerm] getSigType] == "CLOCK" } {
-      set worst [expr { max($worst, [get_property $pin slew_max]) }]
-    }
-  }
-  if { $driver == "" || $worst <= 75.0 } {
-    continue
-  }
-  if { [[$driver getMaster] getName] ne "BUFx12_ASAP7_75t_L" } {
-    puts [format "eco: clock net %s at %.1f ps, driven by %s, left alone" [$net getName] $worst [[$driver getMaster] getName]]
-    continue
-  }
-  $driver swapMaster $leaf_master
-  incr upsized
-}
-puts "eco: $upsized clock leaf buffers to BUFx16f"
-
 # scan_out ports stitched after the flow buffered the ports
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -86,9 +52,25 @@ puts "eco: $port_buffers scan_out ports buffered"
 
 # slew, capacitance, then setup and hold
 repair_design -verbose
-repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -setup_margin 10 -hold_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -setup_margin 5 -hold_margin 2 -verbose
+
+# legalize new and resized cells around the locked rest
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } {
+    continue
+  }
+  if { [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # wires of every net on a new, resized or moved instance
