@@ -81,8 +81,12 @@ Open (each in `signoff/pending` with its figure):
 
 - Setup misses by 3.3 ps on one endpoint at SS, and hold by up to 8.5 ps on
   25 scan-input endpoints at FF. The flow met both with margin on
-  global-routing estimates; the timing ECO on the routed database that
-  should mend them has not been run.
+  global-routing estimates. Two trials of a timing ECO on the routed
+  database (`flow/scripts/eco.tcl`, run record eco_first_trial) read
+  exactly sign-off's timing from the flow's own extraction and made the
+  edits (81 hold buffers, four `scan_out` buffers, the `test_mode` net
+  buffered), but their detailed routing started from over a million
+  violations and was stopped, so nothing of them is in the layout.
 - 37 register clock pins are over the 60 ps slew bar at TT (worst 77.7 ps),
   because the leaf clusters were sized on M5 wire estimates.
 - The `test_mode` net reaches 85 clock-gate SE pins at 374 ps, over
