@@ -43,9 +43,11 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc flow/
   flow/scripts/pdn.tcl flow/scripts/post_floorplan.tcl flow/scripts/scan_swap.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.md5 flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place.md5 flow/scripts/wire_rc.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+  flow/scripts/clock_leaves.tcl flow/scripts/scan_restitch.tcl \
   flow/scripts/flow_report.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.md5 flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
-FINAL_INPUTS = $(FLOW_STAMPS)/route.md5 flow/scripts/pre_final_report.tcl
+SWAP_INPUTS = $(FLOW_STAMPS)/route.md5 flow/scripts/vt_swap.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/swap.md5 flow/scripts/pre_final_report.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -67,6 +69,9 @@ $(FLOW_STAMPS)/cts.md5: $(FLOW_RESULTS)/3_place.odb FORCE
 
 $(FLOW_STAMPS)/route.md5: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call stamp,$@,$(ROUTE_INPUTS),libraries timing routing)
+
+$(FLOW_STAMPS)/swap.md5: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
+	$(call stamp,$@,$(SWAP_INPUTS),libraries timing routing)
 
 $(FLOW_STAMPS)/final.md5: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call stamp,$@,$(FINAL_INPUTS),libraries final)
@@ -95,20 +100,26 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
 	$(ORFS) do-cts
 
 # global route, antenna repair, detailed route and fill cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.md5
-	$(ORFS) do-route
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.md5
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# setup repair on the routed block's own extraction, by threshold-voltage
+# swaps that keep every cell's footprint and wires
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/swap.md5
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap
 
 # metal fill, final database and report, then the GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.md5
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route swap final
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+swap: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
 # CI: the flow through global placement, then its constraint, macro and

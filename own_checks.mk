@@ -8,6 +8,9 @@ OWN_TAG ?= final
 OWN_FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
 OWN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 OWN_SELFTEST_ODB ?= $(FLOW_RESULTS)/3_place.odb
+# The placed database still has the chains as stitched at placement; the tree
+# stage re-stitches them and rewrites scan_chains.txt.
+OWN_PLACED_CHAINS ?= $(FLOW_RESULTS)/scan_chains_placed.txt
 OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
 OWN_WORK = $(OWN_DIR)/$(OWN_TAG)
 OWN_SELFTEST = $(OWN_DIR)/selftest
@@ -20,7 +23,7 @@ own-checks: scan-shift xcheck slvt-share utilization utilization-floorplan
 
 own-checks-placed:
 	$(MAKE) --no-print-directory scan-shift slvt-share utilization utilization-floorplan \
-	  OWN_ODB=$(FLOW_RESULTS)/3_place.odb OWN_TAG=placed
+	  OWN_ODB=$(FLOW_RESULTS)/3_place.odb OWN_CHAINS=$(OWN_PLACED_CHAINS) OWN_TAG=placed
 
 own-checks-selftest: scan-shift-selftest xcheck-selftest slvt-share-selftest utilization-selftest
 
@@ -50,11 +53,11 @@ scan-shift-selftest:
 	echo 'read_db $(OWN_SELFTEST_ODB); write_verilog $(OWN_SELFTEST)/netlist.v' \
 	  | openroad -no_init -no_splash -exit -threads 1 > $(OWN_SELFTEST)/write_netlist.log
 	FLOP=$$(awk '$$1 == "chain" { chain = $$2 } chain == 3 && $$1 == "flop" && $$2 == 700 { print $$4 }' \
-	  $(OWN_CHAINS) | tr -d '\\') awk 'substr($$2, 2) == ENVIRON["FLOP"] { inside = 1 } \
+	  $(OWN_PLACED_CHAINS) | tr -d '\\') awk 'substr($$2, 2) == ENVIRON["FLOP"] { inside = 1 } \
 	  inside && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(scan_in[5])"); inside = 0; moved++ } { print } \
 	  END { exit moved != 1 }' $(OWN_SELFTEST)/netlist.v > $(OWN_SELFTEST)/netlist_broken.v
 	test $$(diff $(OWN_SELFTEST)/netlist.v $(OWN_SELFTEST)/netlist_broken.v | grep -c '^>') -eq 1
-	if scripts/scan_shift_sim --netlist $(OWN_SELFTEST)/netlist_broken.v --chains $(OWN_CHAINS) \
+	if scripts/scan_shift_sim --netlist $(OWN_SELFTEST)/netlist_broken.v --chains $(OWN_PLACED_CHAINS) \
 	  --platform $(OWN_PLATFORM) --work $(OWN_SELFTEST)/scan_shift > $(OWN_SELFTEST)/scan_shift.log 2>&1; then \
 	  echo "scan-shift-selftest: the simulation passed a netlist with a broken chain"; exit 1; \
 	fi

@@ -1,7 +1,7 @@
 # Floorplan and scan targets on the placed database
 
 CHECK_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
-CHECK_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+CHECK_CHAINS ?= $(FLOW_RESULTS)/scan_chains_placed.txt
 CHECK_DIR := build/check_floorplan
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --odb $(CHECK_ODB) --chains $(CHECK_CHAINS)
 

@@ -34,10 +34,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 1174
 
 # timing repair, every stage
 export SETUP_SLACK_MARGIN = 45
-# Scan shift paths cross between leaves of the tree with up to 90 ps of skew.
-# At a 20 ps margin 9,400 endpoints (8,500 of them scan inputs) needed hold
-# repair at the fast corner, and 2,800 at 0 ps.
-export HOLD_SLACK_MARGIN = 5
+# Sign-off's extraction read scan-input hold 9 ps (99th percentile) to 18 ps
+# (worst) below the flow's estimate at the fast corner on the first full
+# pass. The chains are re-stitched by clock arrival after the tree
+# (post_cts.tcl), so that shift paths no longer cross branches of the tree.
+export HOLD_SLACK_MARGIN = 10
+# The test_mode net reached 374 ps at sign-off against Liberty's 320 ps,
+# on estimates that the flow had repaired to within the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # floorplan, written by flow/floorplan.py from the synthesized area
 FLOORPLAN_DIR = $(WORK_HOME)/floorplan

@@ -92,3 +92,23 @@ proc report_stage_timing { stage } {
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+
+# Endpoints below a hold slack, by the kind of pin they end on
+proc report_hold_endpoints { stage bound } {
+  set kinds [dict create]
+  set ends [sta::find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max [sta::time_ui_sta $bound]]
+  foreach end $ends {
+    set pin [get_full_name [get_property $end endpoint]]
+    set kind [lindex [split $pin /] end]
+    if { [string match scan_* $pin] || [llength [split $pin /]] == 1 } {
+      set kind port
+    }
+    dict incr kinds $kind
+  }
+  set line [format "%s hold: %d endpoints below %.0f ps" $stage [llength $ends] $bound]
+  dict for {kind count} $kinds {
+    append line ", $kind $count"
+  }
+  puts $line
+}

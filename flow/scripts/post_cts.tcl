@@ -107,7 +107,13 @@ foreach entry $::sram_clock_pins {
   }
   $iterm connect $sram_buffer($inst_name)
 }
+
+# wide leaves split, chains by leaf, scan_out buffered
+source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 global_connect
+detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
 
 # port budgets from the built tree
@@ -117,6 +123,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree
 report_stage_timing "cts before repair"
+report_hold_endpoints "cts before repair" $::env(HOLD_SLACK_MARGIN)
 
 # timing repair at both corners, then legalization
 repair_timing_helper

@@ -429,4 +429,5 @@ foreach index [lsort -integer [dict keys $chains]] {
     $index $clock [llength $flops] [expr { double($length) / $dbu }]]
 }
 close $stream
+file copy -force $chain_file [file rootname $chain_file]_placed.txt
 puts "scan_stitch: chains written to $chain_file"

@@ -1,0 +1,106 @@
+# Split wide register leaves of the built tree
+
+# The tree builder clusters the sinks of a gated subtree by count only. The
+# ready-queue entry gates drive flops spread over up to 35 x 35 um, so a
+# single BUFx16f leaf reached 77.7 ps of clock-pin slew at the typical corner
+# on the first full pass, against the 60 ps bar. Every leaf whose registers
+# span more than the bound below is cut into equal-count groups along its
+# longer side, each driven by a copy of the leaf buffer at the group's
+# centroid. The copies hang on the same input net, so the depth of the tree
+# stays the same.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_span_bound [expr { 30 * $dbu }]
+set leaf_group_span [expr { 24 * $dbu }]
+
+proc leaf_is_register_pin { iterm } {
+  set inst [$iterm getInst]
+  return [expr { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] == "CLOCK" \
+    && ![$inst isBlock] && ![string match ICG* [[$inst getMaster] getName]] }]
+}
+
+proc leaf_centre { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# leaves: clock nets driven by a buffer, with register clock pins
+set leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [leaf_is_register_pin $iterm] } {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver == "" || [llength $sinks] < 4 } {
+    continue
+  }
+  set cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
+  if { $cell == "" || ![$cell is_buffer] } {
+    continue
+  }
+  lappend leaves [list $net $driver $sinks]
+}
+
+set split 0
+set added 0
+foreach leaf $leaves {
+  lassign $leaf net driver sinks
+  set points [lmap sink $sinks { leaf_centre $sink }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $width + $height <= $leaf_span_bound } {
+    continue
+  }
+
+  # equal-count groups along the longer side
+  set groups [expr { min([llength $sinks] / 2, int(ceil(double($width + $height) / $leaf_group_span))) }]
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set order [lsort -integer -index $axis [lmap sink $sinks point $points { list {*}$point $sink }]]
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  set feed [[lindex [lmap term [$driver_inst getITerms] { if { [$term isInputSignal] } { set term } else { continue } }] 0] getNet]
+  for { set group 0 } { $group < $groups } { incr group } {
+    set first [expr { $group * [llength $order] / $groups }]
+    set last [expr { ($group + 1) * [llength $order] / $groups - 1 }]
+    set members [lrange $order $first $last]
+    set cx [expr { round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]]] / [llength $members]) }]
+    set cy [expr { round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]]] / [llength $members]) }]
+    set x [expr { $cx - [$master getWidth] / 2 }]
+    set y [expr { $cy - [$master getHeight] / 2 }]
+    if { $group == 0 } {
+      $driver_inst setLocation $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block $master "[$driver_inst getName]_split_$group"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split_$group"]
+    $copy_net setSigType CLOCK
+    foreach term [$copy getITerms] {
+      if { [$term isInputSignal] } {
+        $term connect $feed
+      } elseif { [$term isOutputSignal] } {
+        $term connect $copy_net
+      }
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach member $members {
+      set sink [lindex $member 2]
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    incr added
+  }
+  incr split
+}
+puts "clock_leaves: [llength $leaves] register leaves, $split wider than\
+  [expr { $leaf_span_bound / $dbu }] um split, $added leaf buffers added"
