@@ -145,3 +145,4 @@ include flow/check.mk
 include verify.mk
 include handoff.mk
 include own_checks.mk
+include eco/eco.mk

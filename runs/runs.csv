@@ -16,3 +16,4 @@ first_route,bb72042,detailed route and GDS,,,,0,0,,,17 rounds to no violation in
 signoff_first_pass,60ab79c layout,whole sign-off,-3.3,-3.3,-8.5,0,0,9156.1,60734,SIGNOFF OPEN; 25 checks pass; clock-pin slew 77.7 ps at TT; IR 1.92%; 85.5 mW
 eco_first_trial,60ab79c layout with flow/scripts/eco.tcl,ECO detailed route (stopped),-3.3,-3.3,-8.5,,,,,before-ECO timing equal to sign-off; 1776 hold buffers at a 10 ps margin; 8869 nets unrouted by unlocked placement; 823420 violations at 40% of round 0
 eco_second_trial,60ab79c layout with locked eco.tcl,ECO detailed route (stopped),-3.3,-3.3,-8.5,,,,,81 hold buffers at 2 ps; 177 nets touched and 89 unrouted; 1237693 violations at 40% of round 0
+histogram_850,60ab79c layout (signoff_first_pass parasitics),850 MHz STA at SS on the routed base,-46.3,-1274.5,,,,,60746,76 setup endpoints fail (75 in u_reorder); 272 cells on their paths (0.45%)
