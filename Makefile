@@ -106,7 +106,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.md5
 # setup repair on the routed block's own extraction, by threshold-voltage
 # swaps that keep every cell's footprint and wires
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/swap.md5
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap
+	VT_SWAP_INPUT=5_3_fillcell.odb VT_SWAP_OUTPUT=5_route \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap
 
 # metal fill, final database and report, then the GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.md5
