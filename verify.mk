@@ -39,9 +39,12 @@ ci:
 	cat build/signoff_ci.log
 	tail -n 1 build/signoff_ci.log | grep -q '^SIGNOFF PARTIAL'
 
-# The whole sign-off: the flow to GDS, the command, then the project's own checks
-signoff: final
+# The whole sign-off: the base flow to GDS and the 850 MHz rounds on it, then
+# for each revision the command and the project's own checks
+signoff: final eco850
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mindanao_sched -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run signoff/mindanao_sched_850.toml --out build/signoff/mindanao_sched_850 -j 8 || status=1; \
+	$(MAKE) own-checks-850 || status=1; \
 	exit $$status
