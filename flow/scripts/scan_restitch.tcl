@@ -1,12 +1,13 @@
-# Re-stitch the scan chains by clock arrival, and buffer scan_out
+# Re-stitch the scan chains along the clock tree, and buffer scan_out
 
 # Chains stitched by placement alone crossed between branches of the tree at
-# random, and their shift paths saw up to 90 ps of skew: at a 20 ps margin,
-# 8,500 of the 9,400 endpoints that needed hold repair were scan inputs. Each
-# chain keeps its members, its synchronizer pairs and its length, and is
-# walked again so that consecutive flops sit close and their clocks arrive
-# within a bound of each other. The scan_out ports, left without a buffer by
-# the stitch, get one each.
+# random. On-chip variation then counts in full on the clock below the point
+# where launch and capture part, 127 ps on an average shift path, and at the
+# fast corner 2,750 of 4,634 hold buffers went to scan inputs. Each chain
+# keeps its members, its synchronizer pairs and its length, and is walked
+# again, each time to the flop nearest by distance plus 0.15 um for each ps
+# of clock that it does not share with the present one. The scan_out ports,
+# left without a buffer by the stitch, get one each.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
@@ -74,13 +75,76 @@ proc restitch_drop_dangling { net } {
   }
 }
 
-# clock arrivals at the flops, on placement estimates of the built tree
-set arrival_bound 2.0
-set drop_weight [expr { 0.5 * $dbu }]
+# The clock tree above each flop: the net that feeds a clock net's driver,
+# through buffers, inverters and clock gates, up to the port.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc restitch_arrival { name } {
-  return [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
+set ::restitch_parent [dict create]
+proc restitch_parent { net } {
+  if { [dict exists $::restitch_parent $net] } {
+    return [dict get $::restitch_parent $net]
+  }
+  set parent ""
+  set driver [restitch_driver $net]
+  if { $driver != "NULL" } {
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set parent [[$inst findITerm CLK] getNet]
+    } elseif { [restitch_kind $inst] != "other" } {
+      foreach term [$inst getITerms] {
+        if { [$term isInputSignal] } {
+          set parent [$term getNet]
+        }
+      }
+    }
+  }
+  dict set ::restitch_parent $net $parent
+  return $parent
+}
+
+proc restitch_path { net } {
+  set path [list $net]
+  while { [set net [restitch_parent $net]] != "" } {
+    set path [linsert $path 0 $net]
+  }
+  return $path
+}
+
+# latest arrival at a clock net, at its driver's output
+proc restitch_net_arrival { net } {
+  set driver [restitch_driver $net]
+  if { $driver == "NULL" } {
+    return 0.0
+  }
+  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+# Clock latency below the point where two flops' trees part: the on-chip
+# variation derates apply to it in full on a shift path between them.
+proc restitch_uncommon { first second } {
+  set a [restitch_path [[[$::block findInst $first] findITerm CLK] getNet]]
+  set b [restitch_path [[[$::block findInst $second] findITerm CLK] getNet]]
+  set common ""
+  foreach x $a y $b {
+    if { $x != $y } {
+      break
+    }
+    set common $x
+  }
+  set capture [get_property [sta::find_pin "$second/CLK"] arrival_max_rise]
+  if { $common == "" } {
+    return $capture
+  }
+  return [expr { $capture - [restitch_net_arrival $common] }]
+}
+
+proc restitch_location { name } {
+  return [[$::block findInst $name] getLocation]
+}
+
+proc restitch_distance { from to } {
+  return [expr { abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1]) }]
 }
 
 # chains as the placement stitch wrote them
@@ -108,6 +172,11 @@ puts $stream "# flop POSITION INVERSION NAME, where INVERSION 1 means the flop c
 puts $stream "# the complement of the bit at the chain's scan_in"
 set crossings_before 0
 set crossings_after 0
+set uncommon_before 0.0
+set uncommon_after 0.0
+set ::block $block
+set ::uncommon_bound 60.0
+set uncommon_weight [expr { 0.15 * $dbu }]
 foreach chain $chains {
   set index [dict get $chain index]
   set flops [dict get $chain flops]
@@ -126,37 +195,37 @@ foreach chain $chains {
     }
   }
 
-  # Walk the chain from its latest-clocked unit, each time to a unit whose
-  # clock arrives no later than the bound after the present one, the nearest
-  # by distance plus the drop in arrival, else to the latest remaining. A
-  # capture clock that is no later than the launch clock keeps each shift
-  # path's hold slack at the flop's own clock-to-output delay.
+  # Walk the chain from its first unit, each time to the unit nearest by
+  # distance plus the weighted clock latency below the point where the two
+  # flops' trees part.
   set left {}
   foreach unit $units {
-    set first [$block findInst [lindex $unit 0]]
-    lassign [$first getLocation] x y
-    set arrival [restitch_arrival [lindex $unit 0]]
-    lappend left [list $x $y $arrival $unit]
-    if { [llength $left] > 1 && $arrival > $previous_arrival + $arrival_bound } {
-      incr crossings_before
-    }
-    set previous_arrival [restitch_arrival [lindex $unit end]]
+    set name [lindex $unit 0]
+    set path [restitch_path [[[$block findInst $name] findITerm CLK] getNet]]
+    set arrivals [lmap net $path { restitch_net_arrival $net }]
+    lappend left [list {*}[restitch_location $name] $path $arrivals \
+      [get_property [sta::find_pin "$name/CLK"] arrival_max_rise] $unit]
   }
-  set left [lsort -real -decreasing -index 2 $left]
-  set ordered {}
   set here [lindex $left 0]
   set left [lrange $left 1 end]
-  lappend ordered [lindex $here 3]
-  set here_arrival [restitch_arrival [lindex $here 3 end]]
+  set ordered [list [lindex $here 5]]
   while { [llength $left] > 0 } {
-    set best -1
+    set here_path [lindex $here 2]
+    set here_xy [restitch_location [lindex $here 5 end]]
+    set best 0
     set best_cost 1e18
     set position 0
     foreach candidate $left {
-      lassign $candidate x y arrival
-      if { $arrival <= $here_arrival + $arrival_bound } {
-        set cost [expr { abs($x - [lindex $here 0]) + abs($y - [lindex $here 1]) \
-          + $drop_weight * ($here_arrival - $arrival) }]
+      set cost [restitch_distance $here_xy $candidate]
+      if { $cost < $best_cost } {
+        set common_arrival 0.0
+        foreach x $here_path y [lindex $candidate 2] arrival [lindex $candidate 3] {
+          if { $x != $y } {
+            break
+          }
+          set common_arrival $arrival
+        }
+        set cost [expr { $cost + $uncommon_weight * ([lindex $candidate 4] - $common_arrival) }]
         if { $cost < $best_cost } {
           set best_cost $cost
           set best $position
@@ -164,14 +233,21 @@ foreach chain $chains {
       }
       incr position
     }
-    if { $best < 0 } {
-      set best 0
-      incr crossings_after
-    }
     set here [lindex $left $best]
     set left [lreplace $left $best $best]
-    lappend ordered [lindex $here 3]
-    set here_arrival [restitch_arrival [lindex $here 3 end]]
+    lappend ordered [lindex $here 5]
+  }
+
+  set flat_before [concat {*}$units]
+  set flat_after [concat {*}$ordered]
+  foreach flops_now [list $flat_before $flat_after] total {uncommon_before uncommon_after} {
+    foreach first [lrange $flops_now 0 end-1] second [lrange $flops_now 1 end] {
+      set uncommon [restitch_uncommon $first $second]
+      set $total [expr { [set $total] + $uncommon }]
+      if { $uncommon > $::uncommon_bound } {
+        incr [expr { $total == "uncommon_before" ? "crossings_before" : "crossings_after" }]
+      }
+    }
   }
 
   # never end on a synchronizer's first stage
@@ -244,5 +320,7 @@ foreach chain $chains {
     $index [llength $new_flops] [expr { double($length) / $dbu }]]
 }
 close $stream
-puts "scan_restitch: shift paths whose capture clock arrives more than $arrival_bound ps after launch,\
-  $crossings_before before and $crossings_after after"
+set pairs [expr { [llength [concat {*}[lmap chain $chains { dict get $chain flops }]]] - [llength $chains] }]
+puts [format "scan_restitch: shift paths with more than %.0f ps of clock below their common point, %d before and %d after;\
+  on average %.1f ps before and %.1f ps after" $::uncommon_bound $crossings_before $crossings_after \
+  [expr { $uncommon_before / $pairs }] [expr { $uncommon_after / $pairs }]]
