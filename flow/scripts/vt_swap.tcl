@@ -293,6 +293,107 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 }
 puts "vt swap: stopped, $stop"
 
+# Hold rounds: a cell on the worst hold path of an endpoint below the hold
+# target at the fast corner moves to the next slower Vt, the launching
+# register included, since its slower clock-to-output delays only its own
+# data. A swap that takes the cell's setup slack at either corner below the
+# setup margin is undone.
+proc slower_cell { inst } {
+  set db_inst [sta::sta_to_db_inst $inst]
+  if { ![regexp {^(.+)_ASAP7_75t_(SL|L)$} [[$db_inst getMaster] getName] -> base vt] } {
+    return ""
+  }
+  if { [regexp {^(DHL|DLL|ICG|TIE)} $base] } {
+    return ""
+  }
+  if { ![regexp {^(SDF|DFF)} $base] } {
+    foreach pin [get_pins -of_objects $inst] {
+      if { [sta::is_clock $pin] } {
+        return ""
+      }
+    }
+  }
+  set next [dict get {SL L L R} $vt]
+  set cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$next] 0]
+  if { $cell eq "" } {
+    return ""
+  }
+  return $cell
+}
+
+proc setup_slack { inst } {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack ne "INF" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set hold_target [setting VT_SWAP_HOLD_TARGET 3]
+set hold_stop "round limit"
+for { set round 1 } { $round <= $rounds } { incr round } {
+  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack]
+  if { [llength $ends] == 0 } {
+    set hold_stop "target met"
+    break
+  }
+  set batch [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if { [$pin is_top_level_port] || [sta::pin_direction $pin] ne "output" } {
+        continue
+      }
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      if { [dict exists $batch $name] || [dict exists $refused $name] || [dict exists $swapped $name] } {
+        continue
+      }
+      set cell [slower_cell $inst]
+      if { $cell eq "" } {
+        continue
+      }
+      dict set batch $name [list $inst [get_name [$inst cell]] $cell]
+      break
+    }
+  }
+  if { [dict size $batch] == 0 } {
+    set hold_stop "no swap left"
+    break
+  }
+  dict for {name entry} $batch {
+    replace_cell [lindex $entry 0] [lindex $entry 2]
+    if { [string match *_SL [lindex $entry 1]] } {
+      incr slvt_count -1
+    }
+  }
+  set undone 0
+  dict for {name entry} $batch {
+    lassign $entry inst old new
+    if { [setup_slack $inst] < $setup_margin } {
+      replace_cell $inst [lindex [get_lib_cells */$old] 0]
+      if { [string match *_SL $old] } {
+        incr slvt_count
+      }
+      dict unset batch $name
+      dict set refused $name 1
+      incr undone
+    }
+  }
+  dict for {name entry} $batch {
+    lassign $entry inst old new
+    dict set swapped $name [list $old [get_name $new]]
+  }
+  set worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0] slack]]
+  puts [format "vt swap hold round %d: %d endpoints below %.1f ps, %d swapped slower, %d undone for setup, hold WNS at fast %.1f ps" \
+    $round [llength $ends] $hold_target [dict size $batch] $undone $worst]
+}
+puts "vt swap: hold stopped, $hold_stop"
+
 # nothing but masters changed, and only in Vt
 set moved 0
 set other 0
