@@ -15,10 +15,9 @@ coverage:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants -j $(SIGNOFF_CORES)
 
-# Equivalence proofs of the two surviving control mutants, outside CI. 97 is
-# proved at READY_DEPTH 32 (about six minutes); 91 stays undecided, because its
-# unit miter assumes facts about admission and issue that no proof covers, so
-# this target fails.
+# Equivalence proofs of the two surviving control mutants, outside CI, about
+# ten minutes. 97 is proved at READY_DEPTH 32. The unit miter of 91 rests on a
+# proof of its environment on the units around the context state.
 mutant-proofs:
 	formal/mutants/run.sh 91 97
 

@@ -501,8 +501,14 @@ module sched_admit
   assign ev_set_full = decide_valid && !decide_noop && set_full;
 
   // checks
+  // A check counts only once a reset has been seen at a clock edge, because any flop may start at a random value.
   always @(posedge clk) begin
-    if (!reset) begin
+    static logic reset_seen = 1'b0;
+
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (!reset && reset_seen) begin
       assert (!wake_valid || reserved != 7'd0)
         else $error("admission: wake-up without a reservation");
       assert (free_slots >= reserved + 7'(apply_claim) + 7'(select_reserve))

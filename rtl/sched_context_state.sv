@@ -219,8 +219,14 @@ module sched_context_state
   end
 
   // checks
+  // A check counts only once a reset has been seen at a clock edge, because any flop may start at a random value.
   always @(posedge clk) begin
-    if (!reset) begin
+    static logic reset_seen = 1'b0;
+
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (!reset && reset_seen) begin
       assert (!append_valid || live[{assign_set, assign_way}])
         else $error("context state: append to an entry whose chain has ended");
       assert (!append_valid || !has_successor[append_tail])

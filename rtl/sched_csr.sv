@@ -412,18 +412,23 @@ module sched_csr (
   end
 
   // assertions
-  // They are qualified by the hresetn port alone, because any flop may start at a random value.
+  // They count only after an hclk edge with hresetn low and while hresetn is high, because any flop may start at a
+  // random value.
   always @(posedge hclk) begin
-    if (hresetn && fabric_reset)
+    static logic reset_seen = 1'b0;
+
+    if (!hresetn)
+      reset_seen <= 1'b1;
+    if (reset_seen && hresetn && fabric_reset)
       assert (hreadyout && !hresp)
         else $error("hreadyout low or ERROR after a fabric reset edge");
-    if (hresetn && request)
+    if (reset_seen && hresetn && request)
       assert (core_pending)
         else $error("bridge request with no core access waiting");
-    if (hresetn && core_pending)
+    if (reset_seen && hresetn && core_pending)
       assert (!hreadyout)
         else $error("core access waiting with hreadyout high");
-    if (hresetn && !hreadyout && !core_pending)
+    if (reset_seen && hresetn && !hreadyout && !core_pending)
       assert (hresp)
         else $error("wait state outside a core access");
   end

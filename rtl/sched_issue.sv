@@ -126,8 +126,14 @@ module sched_issue
   assign credit_available = committed < 7'(credit_limit);
 
   // checks
+  // A check counts only once a reset has been seen at a clock edge, because any flop may start at a random value.
   always @(posedge clk) begin
-    if (!reset) begin
+    static logic reset_seen = 1'b0;
+
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (!reset && reset_seen) begin
       assert (!(issue_valid && outstanding == 6'd63))
         else $error("issue: outstanding count overflow");
       assert (!select_valid || credit_available)

@@ -228,8 +228,14 @@ module sched_ready_queue
     return count;
   endfunction
 
+  // A check counts only once a reset has been seen at a clock edge, because any flop may start at a random value.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    static logic reset_seen = 1'b0;
+
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (!reset && reset_seen) begin
       assert (7'(head_valid) + 7'(wake_valid) <= free_slots)
         else $error("ready queue: insert into a full queue");
       assert (!select_valid || single(grant))

@@ -484,8 +484,14 @@ module sched_reorder
     held_data <= out_data;
   end
 
+  // A check counts only once a reset has been seen at a clock edge, because any flop may start at a random value.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    static logic reset_seen = 1'b0;
+
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (!reset && reset_seen) begin
       assert (!(admit_valid && done_valid && admit_context == done_context))
         else $error("reorder: admission and done name one context");
       assert (!(done_valid && done[done_context]))

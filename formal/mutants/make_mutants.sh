@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
-# Writes the original, mutated and known-caught unit copies into build/formal_mutants from the RTL
+# Writes the original, mutated and known-caught unit copies into $MUTANT_WORK (build/formal_mutants) from the RTL
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/formal_mutants/src"
-caught="$root/build/formal_mutants/src_caught"
-mkdir -p "$out" "$caught"
+work=${MUTANT_WORK:-$root/build/formal_mutants}
+out="$work/src"
+caught="$work/src_caught"
+environment="$work/src_environment"
+environment_caught="$work/src_environment_caught"
+mkdir -p "$out" "$caught" "$environment" "$environment_caught"
 
 # Gated-clock view
 # A flop behind a latch-based gate loads at an edge exactly when the gate enable (enable | reset | test_mode) was
@@ -13,6 +16,8 @@ mkdir -p "$out" "$caught"
 # one solver step per cycle. Every copy gets the same rewrite.
 ready_queue_view='s/always_ff @(posedge entry_clk) begin/always_ff @(posedge clk) if (insert_wake[i] | insert_head[i] | ENTRY_RESET | test_mode) begin/; s/always_ff @(posedge matrix_clk) begin/always_ff @(posedge clk) if (head_valid | wake_valid | reset | test_mode) begin/'
 context_state_view='s/always_ff @(posedge entry_clk) begin/always_ff @(posedge clk) if (assign_select[i] | ENTRY_RESET | test_mode) begin/'
+admit_view='s/always_ff @(posedge slot_clk) begin/always_ff @(posedge clk) if ((buffer_ready \&\& buffer_write_slot == 1'"'"'(i)) | reset | test_mode) begin/; s/always_ff @(posedge decide_clk) begin/always_ff @(posedge clk) if (decide_load | reset | test_mode) begin/'
+issue_view='s/always_ff @(posedge issue_clk) begin/always_ff @(posedge clk) if (selected_valid | reset | test_mode) begin/'
 
 # write rtl/SOURCE as module TARGET into folder with SCRIPT, and fail unless MARKER appears exactly COUNT times
 patch_unit() {
@@ -51,3 +56,16 @@ patch_unit sched_ready_queue.sv sched_ready_queue sched_ready_queue_mutant "$cau
 patch_unit sched_context_state.sv sched_context_state sched_context_state_mutant "$caught" \
   "$context_state_view; s/ENTRY_RESET/reset/; s/chain_end_way <= complete_way;/chain_end_way <= {1'b0, complete_way[0]};/" \
   "chain_end_way <= {1'b0, complete_way[0]};" 1
+
+# Units around the context state under their own names, for the proof of the miter's environment
+patch_unit sched_admit.sv sched_admit sched_admit "$environment" "$admit_view" "posedge clk) if (" 2
+patch_unit sched_issue.sv sched_issue sched_issue "$environment" "$issue_view" "posedge clk) if (" 1
+patch_unit sched_ready_queue.sv sched_ready_queue sched_ready_queue "$environment" \
+  "$ready_queue_view; s/ENTRY_RESET/reset/" "posedge clk) if (" 2
+patch_unit sched_context_state.sv sched_context_state sched_context_state "$environment" \
+  "$context_state_view; s/ENTRY_RESET/reset/" "posedge clk) if (" 1
+
+# Known-bad issue unit, on which the environment proof must fail: the select register keeps its valid bit through
+# a reset, so a context selected before the reset leaves the issue port after it
+patch_unit sched_issue.sv sched_issue sched_issue "$environment_caught" \
+  "$issue_view; s/selected_valid <= 1'b0;/selected_valid <= select_valid;/" "selected_valid <= select_valid;" 2

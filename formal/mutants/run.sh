@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Mutant equivalence proofs: ./run.sh [91] [97], all by default; exits 1 unless each named mutant is proved
+# MUTANT_WORK sets the work folder, build/formal_mutants by default.
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
-work="$here/../../build/formal_mutants"
+export MUTANT_WORK=${MUTANT_WORK:-$(cd "$here/../.." && pwd)/build/formal_mutants}
+work=$MUTANT_WORK
 cd "$here"
 ./make_mutants.sh || exit 1
 
@@ -18,8 +20,13 @@ run_task() {
   fi
 }
 
+mutants=("$@")
+if [ ${#mutants[@]} = 0 ]; then
+  mutants=(91 97)
+fi
+
 status=0
-for mutant in "${@:-91 97}"; do
+for mutant in "${mutants[@]}"; do
   case $mutant in
     91) file=context_state_91.sby ;;
     97) file=ready_queue_97.sby ;;
@@ -33,11 +40,16 @@ for mutant in "${@:-91 97}"; do
     status=1
   fi
 
-  # The unit miter of 91 assumes that the block selects and issues context 199 only after admitting it. No proof
-  # here covers that, so the mutant stays undecided.
+  # The unit miter of 91 assumes that the block selects and issues context 199 only after admitting it since the
+  # last reset. Those assumptions are proved on the units around the context state, and the same proof must fail on
+  # an issue unit whose select register keeps its valid bit through a reset.
   if [ "$mutant" = 91 ]; then
-    echo "mutant 91: undecided, the environment assumptions of the unit miter are not proved"
-    status=1
+    environment=$(run_task context_state_environment.sby proof)
+    environment_caught=$(run_task context_state_environment.sby caught)
+    echo "mutant 91: miter environment $environment, same proof on a known-bad issue unit $environment_caught"
+    if [ "$environment" != PASS ] || [ "$environment_caught" != FAIL ]; then
+      status=1
+    fi
   fi
 done
 
