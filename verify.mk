@@ -40,10 +40,14 @@ ci:
 
 # The whole sign-off: the base flow to GDS and the 850 MHz rounds on it, then
 # for each revision the command and the project's own checks
-signoff: final eco850
+signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mindanao_sched -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/mindanao_sched_850.toml --out build/signoff/mindanao_sched_850 -j 8 || status=1; \
-	$(MAKE) own-checks-850 || status=1; \
+	if $(MAKE) eco850; then \
+	  signoff run signoff/mindanao_sched_850.toml --out build/signoff/mindanao_sched_850 -j 8 || status=1; \
+	  $(MAKE) own-checks-850 || status=1; \
+	else \
+	  status=1; \
+	fi; \
 	exit $$status
