@@ -17,3 +17,6 @@ signoff_first_pass,60ab79c layout,whole sign-off,-3.3,-3.3,-8.5,0,0,9156.1,60734
 eco_first_trial,60ab79c layout with flow/scripts/eco.tcl,ECO detailed route (stopped),-3.3,-3.3,-8.5,,,,,before-ECO timing equal to sign-off; 1776 hold buffers at a 10 ps margin; 8869 nets unrouted by unlocked placement; 823420 violations at 40% of round 0
 eco_second_trial,60ab79c layout with locked eco.tcl,ECO detailed route (stopped),-3.3,-3.3,-8.5,,,,,81 hold buffers at 2 ps; 177 nets touched and 89 unrouted; 1237693 violations at 40% of round 0
 histogram_850,60ab79c layout (signoff_first_pass parasitics),850 MHz STA at SS on the routed base,-46.3,-1274.5,,,,,60746,76 setup endpoints fail (75 in u_reorder); 272 cells on their paths (0.45%)
+cts_restitch_leaf_groups,78cb326 draft (chains grouped by leaf; first-pass placement),clock tree,49.6,0,13.2,,,,,2670 hold endpoints at a 15 ps margin; 4154 hold buffers; chain wire 50 mm against 17 mm
+grt_restitch_latest_arrival,78cb326 (clean checkout),global route,45.4,0,6.7,0,,,61336,chains walked from the latest clock down; 4634 hold buffers at the tree (2750 on scan inputs); 675978 um of wire; stopped before detailed routing
+grt_restitch_unshared_clock,c44d387 (clean checkout; placement of 78cb326),global route,46.5,0,9.3,0,,,58665,chains walked by distance plus unshared clock latency; 1916 hold buffers at the tree and 357 at global route; 667281 um of wire; stopped for the RTL check change
