@@ -12,6 +12,8 @@ HANDOFF_RESULTS_850 ?= $(FLOW_WORK)/results/asap7/mindanao_sched/eco850
 HANDOFF_SIGNOFF_850 ?= $(CURDIR)/build/signoff/mindanao_sched_850
 HANDOFF_FUNC_SDC_850 ?= $(CURDIR)/constraints/mindanao_sched_func_850.sdc
 HANDOFF_SHIFT_SDC ?= $(CURDIR)/constraints/mindanao_sched_shift.sdc
+# Both revisions share the base's scan chains.
+HANDOFF_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 # Liberty as sign-off's timing sessions read it at one corner. The
 # sequential files are the revision's sign-off copies, whose clock gates pass
@@ -54,7 +56,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	@missing=0; \
 	for file in $(HANDOFF_RESULTS_$*)/6_final.odb $(HANDOFF_RESULTS_$*)/6_final.gds \
 	  $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF_$*)/parasitics/$(corner).spef) \
-	  $(HANDOFF_FUNC_SDC_$*) $(HANDOFF_SHIFT_SDC) \
+	  $(HANDOFF_FUNC_SDC_$*) $(HANDOFF_SHIFT_SDC) $(HANDOFF_CHAINS) \
 	  $(call handoff_libs,$(HANDOFF_SIGNOFF_$*),SS) $(call handoff_libs,$(HANDOFF_SIGNOFF_$*),FF); do \
 	  if [ ! -s $$file ]; then echo "handoff-$*: FAIL missing $$file"; missing=1; fi; \
 	done; \
@@ -86,6 +88,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	  cp $(HANDOFF_SIGNOFF_$*)/parasitics/$$corner.spef $(HANDOFF_DIR)/$*/mindanao_sched_$$corner.spef; \
 	done
 	cp $(HANDOFF_FUNC_SDC_$*) $(HANDOFF_SHIFT_SDC) $(HANDOFF_DIR)/$*/
+	cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/$*/mindanao_sched_scan_chains.txt
 
 # models read back
 	HANDOFF_SLOW_LIB=$(HANDOFF_DIR)/$*/mindanao_sched_SS.lib HANDOFF_FAST_LIB=$(HANDOFF_DIR)/$*/mindanao_sched_FF.lib \

@@ -1,11 +1,66 @@
 Integration notes
 =================
 
-Mindanao-SCHED is one block in the pipeline column of the chip. It sits
-between the match stage (north) and the stateful ALU array (south), and
-hands retired descriptors to the next stage (east). These notes list what
-the chip must provide and what it can rely on. Ports, fields and registers
-are in the Mindanao-SCHED interface document.
+Mindanao-SCHED is one hard block in the pipeline column of the chip. It sits
+between the match stage (north) and the stateful ALU array (south), hands
+retired descriptors to the next stage (east), and takes its AHB-Lite control
+port, clocks, resets and scan on the west edge. These notes give what the
+chip must provide and what it can rely on. Ports, fields and registers are
+in the Mindanao-SCHED interface document.
+
+Revisions
+---------
+
+The block ships in two revisions with the same outline, pins, pin order,
+macros, power grid, netlist function and scan chains, so either can be
+dropped into the same place in the floorplan. The 850 MHz grade is made by a
+timing ECO on the routed 820 MHz base. Its first round only swaps cells to a
+faster threshold voltage, which keeps every footprint and wire, and the ECO
+may touch at most 5% of the base's 60,734 placed cells (the count of run
+signoff_first_pass, which the goal uses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk``
+     - Flow variant
+     - Final database
+     - Built by
+     - Sign-off configuration
+   * - base
+     - 820 MHz (1.2195 ns)
+     - ``base``
+     - ``build/flow/results/asap7/mindanao_sched/base/6_final.odb``
+     - ``make final``
+     - ``signoff/mindanao_sched.toml``
+   * - 850 MHz grade
+     - 850 MHz (1.1765 ns)
+     - ``eco850``
+     - ``build/flow/results/asap7/mindanao_sched/eco850/6_final.odb``
+     - ``make eco850``
+     - ``signoff/mindanao_sched_850.toml``
+
+``make final`` runs the base flow through routing, the Vt-swap stage on the
+routed block, metal fill and GDS. ``make eco850`` starts from the base's
+routed database after that stage (``5_route.odb``), runs the 850 MHz round
+(``eco/round1_vt_swap.tcl``) in the ``eco850`` variant, and then fill and
+GDS. ``make signoff`` does both and runs sign-off on each revision, into
+``build/signoff/mindanao_sched`` and ``build/signoff/mindanao_sched_850``.
+``make handoff`` then writes the views of both revisions (see below). It
+never starts the flow or sign-off, and a revision whose database or sign-off
+run is missing fails before anything is written for it.
+
+The 850 MHz configuration checks the freeze itself. Its frozen list compares
+the grade with the base's final database and keeps ports, logic, pins, pin
+order, outline and the M8 and M9 layers, and a goal holds the cells added,
+removed, resized and moved within 5%.
+
+The die is 306.72 x 75.60 um (run signoff_first_pass). Unless a figure
+names another run, it comes from run signoff_first_pass, the whole sign-off
+of the first-pass base layout (flow files of commit 60ab79c). The runs of the delivered
+databases are signoff_base and signoff_850, and neither has finished yet,
+so no figure of the 850 MHz grade is given here.
 
 Neighbours
 ----------
@@ -16,35 +71,249 @@ Neighbours
    * - Neighbour
      - Edge
      - Interface
-     - Budget outside the block
    * - match stage
      - north
      - ``desc_valid``, ``desc_ready``, ``desc_data``
-     - 40% of the core period each way
    * - stateful ALU array
      - south
-     - ``issue_valid``, ``issue_data``, ``issue_credit``
-     - 40% each way
-   * - stateful ALU array
-     - south
-     - ``wb_valid``, ``wb_tag``, ``wb_result``
-     - 45% into the block
+     - ``issue_valid``, ``issue_data``, ``issue_credit``, ``wb_valid``,
+       ``wb_tag``, ``wb_result``
    * - next stage
      - east
      - ``retire_valid``, ``retire_ready``, ``retire_data``
-     - 50% each way
    * - AHB-Lite fabric
      - west
      - slave port, ``hclk``, ``hresetn``
-     - 2.0 ns each way
    * - clocks, resets, scan
      - west
-     - ``core_clk``, ``core_rst_n``, ``scan_*``, ``test_mode``
-     - scan ports 4.0 ns each way in shift mode
+     - ``core_clk``, ``core_rst_n``, ``scan_in``, ``scan_out``,
+       ``scan_en``, ``test_mode``
 
-Budgets count from the mean clock arrival at the block's registers. Every
-port is driven by or drives a flop inside, except ``retire_ready``, the AHB
-address-phase decode and the handshake outputs, which pass one gate.
+Clocks
+------
+
+``core_clk`` and ``hclk`` are asynchronous to each other. The only
+crossings are the CSR bridge and the resets, both synchronized inside the
+block. In scan shift both clock ports run at 100 MHz in either revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Base
+     - 850 MHz grade
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - functional
+     - 1.2195 ns (820 MHz)
+     - 1.1765 ns (850 MHz)
+     - 35 ps
+     - 8 ps
+   * - ``hclk``
+     - functional
+     - 4.0 ns (250 MHz)
+     - 4.0 ns
+     - 120 ps
+     - 8 ps
+   * - ``core_clk``, ``hclk``
+     - scan shift
+     - 10 ns (100 MHz)
+     - 10 ns
+     - 35 ps and 120 ps
+     - 8 ps
+
+The block is timed with these uncertainties, so the jitter of the chip's
+clocks at the block's clock pins must fit within them.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block has its own clock trees, so the chip sees a fixed latency from
+each clock port to the registers. The table gives the arrival of the rising
+edge at the register clock pins (9,892 on ``core_clk``, 83 on ``hclk``) in
+run signoff_first_pass. The spread is the latest arrival less the earliest.
+The last column is the furthest any register that meets a port lies from
+the mean, which sign-off limits to 5% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Spread (ps)
+     - Port registers from the mean (ps)
+   * - ``core_clk``
+     - SS
+     - 445.2
+     - 391.8
+     - 507.7
+     - 115.9
+     - 53.3
+   * - ``core_clk``
+     - TT
+     - 334.2
+     - 296.4
+     - 378.7
+     - 82.2
+     - 37.7
+   * - ``core_clk``
+     - FF
+     - 273.4
+     - 244.9
+     - 308.4
+     - 63.6
+     - 28.5
+   * - ``hclk``
+     - SS
+     - 166.4
+     - 165.9
+     - 167.0
+     - 1.1
+     - 0.6
+   * - ``hclk``
+     - TT
+     - 118.2
+     - 115.8
+     - 120.3
+     - 4.5
+     - 2.4
+   * - ``hclk``
+     - FF
+     - 92.0
+     - 88.8
+     - 94.8
+     - 5.9
+     - 3.2
+
+The same run gives identical arrivals in the shift mode. The 850 MHz round
+leaves the Vt of every cell on the clock network as it is, but the grade's
+own figures will come only from run signoff_850.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers.
+In the constraints the port delays are set against the clock pin of the
+register whose arrival lies nearest that mean at all three corners
+(``u_issue/selected_context[1]`` on ``core_clk`` and ``u_csr/held_data[31]``
+on ``hclk`` in run signoff_first_pass). A top-level run that times the
+block's ports should use the same reference, or the mean latency from the
+table above.
+
+The outside share belongs to the neighbour. For an input it is the time
+from the clock edge to stable data at the block's pin, and for an output it
+is the time from the pin to the neighbour's capturing register, setup
+included. The inside figure is what the block keeps, the period less the
+outside share and the setup uncertainty. For example, at 820 MHz the match
+stage must have ``desc_data`` stable at the pin 487.8 ps after the edge,
+and ``issue_valid`` reaches the pin at most 696.7 ps after the edge, which
+leaves the ALU array 487.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Outside share
+     - Outside, 820 MHz (ps)
+     - Outside, 850 MHz (ps)
+     - Inside, 820 MHz (ps)
+     - Inside, 850 MHz (ps)
+   * - descriptor in
+     - ``desc_valid``, ``desc_data`` in, ``desc_ready`` out
+     - 40%
+     - 487.8
+     - 470.6
+     - 696.7
+     - 670.9
+   * - issue out
+     - ``issue_valid``, ``issue_data`` out, ``issue_credit`` in
+     - 40%
+     - 487.8
+     - 470.6
+     - 696.7
+     - 670.9
+   * - write-back in
+     - ``wb_valid``, ``wb_tag``, ``wb_result``
+     - 45%
+     - 548.8
+     - 529.4
+     - 635.7
+     - 612.1
+   * - retire out
+     - ``retire_valid``, ``retire_data`` out, ``retire_ready`` in
+     - 50%
+     - 609.8
+     - 588.3
+     - 574.8
+     - 553.3
+   * - AHB-Lite slave
+     - slave inputs and ``hresetn`` in, ``hrdata``, ``hreadyout``,
+       ``hresp`` out
+     - 2.0 ns of 4.0 ns
+     - 2000
+     - 2000
+     - 1880
+     - 1880
+   * - scan, shift mode only
+     - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out`` out
+     - 4.0 ns of 10 ns
+     - 4000
+     - 4000
+     - 5965 (chain 8 on ``hclk``, 5880)
+     - 5965 (5880)
+
+Hold budgets are zero both ways. An input must not change before the clock
+edge reaches the block's registers at their mean arrival, and no output
+changes before then. Each input is timed with a ``BUFx2_ASAP7_75t_R``
+driving it and each output with a 4 fF load.
+
+Every data port is driven by or drives a register inside, so the budgets
+hold unchanged in both revisions. Three places pass one gate and are
+constrained like any other port: ``retire_ready`` is the load enable of the
+retire output register and its skid buffer, the AHB address-phase decode
+feeds ``hreadyout`` and ``hresp``, and the handshake outputs are gated by
+the synchronized reset. ``hresetn`` is timed as an ``hclk`` input with the
+bus's 2.0 ns, because AHB releases it synchronously and the slave's front
+end uses it directly. ``core_rst_n`` has no budget. It is asynchronous, and
+only its wire to the first synchronizer stage is bounded, by one core
+period.
+
+Resets
+------
+
+Both resets are active low, may assert at any time, and are synchronized on
+both edges inside the block. The minimum lengths are those of the Resets
+section of the Mindanao-SCHED interface document, given here in time at
+each speed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Base
+     - 850 MHz grade
+   * - ``core_rst_n``
+     - 40 ``core_clk`` cycles and 4 ``hclk`` cycles
+     - 48.8 ns
+     - 47.1 ns
+   * - ``hresetn``
+     - 4 ``hclk`` cycles, released synchronously to ``hclk``
+     - 16.0 ns
+     - 16.0 ns
+
+The core reset's length covers the two-flop synchronizer, the clock-gate
+latch, the issue and retire pipelines and the 32-cycle round trip of the
+ALU array, which takes the same reset. Within three ``core_clk`` edges of
+its assertion ``desc_ready``, ``issue_valid`` and ``retire_valid`` are low,
+and after its release ``desc_ready`` rises within 8 cycles. An AHB transfer
+may start in the first ``hclk`` cycle after ``hresetn`` rises.
 
 Rules for the chip
 ------------------
@@ -52,32 +321,172 @@ Rules for the chip
 - The stateful ALU array must take the same ``core_rst_n``. Its longest
   round trip, from an issue word to the last write-back or credit for it,
   must stay under 32 core cycles, so that nothing crosses a core reset.
-- ``core_rst_n`` must be held low for at least 40 core cycles and 4
-  ``hclk`` cycles. ``hresetn`` must be held low for at least 4 ``hclk``
-  cycles and released synchronously to ``hclk``, as AHB requires.
 - The ALU array must give back one credit for each issue word, and must not
   hold more credits than ``CREDIT_LIMIT`` (32 after reset).
 - On a bus with several slaves, ``hready`` may be high while this slave is
-  in reset. The slave captures a transfer from the first ``hclk`` cycle after
-  ``hresetn`` rises.
-- ``scan_en`` and ``test_mode`` must be low in functional operation. Chains 0
-  to 7 shift on ``core_clk`` and chain 8 on ``hclk``. Each scan flop has only
-  an inverting output, so the chains invert at every stage. The chain
-  description written by the flow gives each flop's position and parity.
+  in reset. The slave captures a transfer from the first ``hclk`` cycle
+  after ``hresetn`` rises.
+- ``scan_en`` and ``test_mode`` must be low in functional operation, and
+  ``scan_in`` is held low there, as the functional constraints assume.
+  ``scan_out`` is not sampled in functional operation.
+- During a scan shift ``scan_en`` and ``test_mode`` are high, both resets
+  are held inactive, and every functional and AHB input is held low. The
+  shift constraints are written for this.
+
+Scan chains
+~~~~~~~~~~~
+
+There are nine chains, so no chain crosses clocks. Each scan flop has only
+an inverting output, so the chains invert at every stage. The flow writes
+the chain description, with each flop's position and inversion, to
+``scan_chains.txt`` in the base's results folder, and ``make handoff`` copies
+it into each revision's views as ``mindanao_sched_scan_chains.txt``. The
+850 MHz round keeps the chains, so the base's file serves both revisions. The lengths below are those of the first-pass layout (run
+first_route).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 4, 6
+     - ``core_clk``
+     - 1,237
+     - inverted
+   * - 1, 3, 5, 7
+     - ``core_clk``
+     - 1,236
+     - true
+   * - 8
+     - ``hclk``
+     - 83
+     - inverted
+
+Supplies
+--------
+
+The block has two supply pins, ``VDD`` and ``VSS``, both on the M9 straps of
+the grid. The supply is 0.7 V nominal (0.63 V at the slow corner). M8 and M9 carry power only, and signals use M2 to M7.
+The M9 straps come in pairs every 10.8 um across the whole width, so a strap
+of each rail lies under any 10 um bump of a 40 um array.
+
+The chip feeds the block from bumps 10 um wide in two rows, at y 20 and
+60 um from the block's lower left corner. ``VDD`` and ``VSS`` bumps
+alternate every 20 um along each row, so each rail's bumps are 40 um apart.
+Sign-off feeds each M9 strap under a bump at three points, at the row's
+height and 4 um either side (y 16, 20 and 24 um, and 56, 60 and 64 um),
+which makes 54 ``VDD`` and 48 ``VSS`` points. The static drop below holds
+only with every one of these bumps in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres, x (um)
+     - M9 straps fed, x (um)
+   * - ``VDD``
+     - 20, 60, 100, 140, 180, 220, 260, 300
+     - 20.36, 63.56, 95.96, 139.16, 182.36, 214.76 and 225.56, 257.96,
+       301.16
+   * - ``VSS``
+     - 40, 80, 120, 160, 200, 240, 280
+     - 39.96, 83.16, 115.56, 158.76, 201.96, 234.36 and 245.16, 277.56
+
+The bumps at 220 um and 240 um each land on two straps of their rail.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grid is frozen for the ECO, so it was sized for 850 MHz activity with
+leakage at the grade's SLVT cap. The static drop must stay within 3% on each
+rail (21 mV at 0.7 V). Power is taken at TT on the testbench's workload run
+in functional mode, and sign-off checks that the run's clock periods are the
+mode's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (run signoff_first_pass)
+     - 850 MHz grade
+   * - total power, workload at TT
+     - 85.5 mW
+     - not yet run (signoff_850)
+   * - of it the 12 SRAMs
+     - 68.9 mW
+     - not yet run
+   * - of it the clock network
+     - 6.3 mW
+     - not yet run
+   * - of it leakage
+     - 1.7 mW
+     - not yet run
+   * - static drop, ``VDD``
+     - 1.46% (10.2 mV), worst at way 2 of the index table
+     - not yet run
+   * - static drop, ``VSS``
+     - 1.92% (13.4 mV), worst at bank 1 of the result store
+     - not yet run
+
+Both worst points lie on SRAMs, the ``VDD`` one at (115.6, 59.3) um and the
+``VSS`` one at (300.1, 18.7) um.
+
+Estimates
+---------
+
+The SRAMs have typical views only, so some figures are estimates and should
+be treated with margin:
+
+- Every path into or out of an SRAM takes a 10% derate in place of a slow or
+  fast view (5% on cells and wires elsewhere), so its slack is an estimate.
+  No port path passes an SRAM, so the port budgets and the models' port arcs
+  are not affected.
+- Power counts each SRAM at what its typical Liberty tables give for the
+  workload plus the 1.2 mW that the sign-off configuration states for it.
+  In run signoff_first_pass that is 54.5 mW from Liberty and 14.4 mW
+  stated, together 68.9 mW. The activity comes from a simulation without
+  cell delays, so glitch power is left out.
+- The static drop is computed from that power, so it is an estimate too.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty at the slow and fast corners,
-the final netlist, SPEF and the SDC of each mode. The 820 MHz database is
-the base revision. The 850 MHz database comes from the timing ECO on that
-routed database and is delivered beside it, with the same pins, macros and
-power grid.
+``make handoff`` writes each revision's views into ``build/handoff/base``
+and ``build/handoff/850``.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-Power comes in on M9 at the bump pitch given in the power grid script. M8
-and M9 carry power only, and signals use M2 to M7. Each SRAM is counted at
-1.2 mW in the drop analysis. The grid is sized for 850 MHz activity so that
-both revisions share it.
+   * - File
+     - Contents
+   * - ``mindanao_sched.gds``
+     - layout, a copy of the final GDS
+   * - ``mindanao_sched.lef``
+     - abstract with the signal pins, ``VDD``, ``VSS`` and obstructions on
+       M1 to M9
+   * - ``mindanao_sched_SS.lib``, ``mindanao_sched_FF.lib``
+     - timing models at the slow and fast corners
+   * - ``mindanao_sched.v``, ``mindanao_sched_physical.v``
+     - final netlist, and the same with taps, fill and decap and their
+       supply pins
+   * - ``mindanao_sched_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - sign-off's extraction
+   * - ``mindanao_sched_func.sdc`` (``mindanao_sched_func_850.sdc`` for the
+       grade), ``mindanao_sched_shift.sdc``
+     - constraints of both modes
+
+The top must take three things into account when it uses these views:
+
+- The timing models carry no on-chip variation, so the top must derate the
+  block's arcs itself (5% on cells and wires, 10% on the SRAMs).
+- The models are written without the constraints' driving cell on the
+  inputs, because the top drives those ports with its own cells.
+- The hand-off SDCs set their port delays through sign-off's clock-arrival
+  helper (``at_mean_arrival``). A top-level flow without it can write the
+  budgets above as numbers against the reference registers named there.
+
+Views so far exist only for the first-pass base (run handoff_views). No
+views of the 850 MHz grade have been made, and the models have not yet been
+compared with sign-off's own timing of the block or used in a top-level run.
