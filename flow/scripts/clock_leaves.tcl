@@ -1,4 +1,4 @@
-# Split wide register leaves of the built tree
+# Split wide register leaves below the clock gates
 
 # The tree builder clusters the sinks of a gated subtree by count only. The
 # ready-queue entry gates drive flops spread over up to 35 x 35 um, so a
@@ -24,7 +24,42 @@ proc leaf_centre { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# leaves: clock nets driven by a buffer, with register clock pins
+# Only leaves below a clock gate are split. Splitting the ungated leaves too
+# (445 in all) hung their copies on the tree's upper nets, whose wires then
+# grew by tens of um: at global routing the register latency spread rose
+# from 125 to 193 ps, and the SRAM clocks fed from those nets came 150 ps
+# late, which broke hold at their read addresses by 20 ps.
+proc leaf_below_gate { driver } {
+  set inst [$driver getInst]
+  for { set depth 0 } { $depth < 4 } { incr depth } {
+    set feed ""
+    foreach term [$inst getITerms] {
+      if { [$term isInputSignal] } {
+        set feed [$term getNet]
+      }
+    }
+    if { $feed == "" || $feed == "NULL" } {
+      return 0
+    }
+    set source ""
+    foreach term [$feed getITerms] {
+      if { [$term isOutputSignal] } {
+        set source [$term getInst]
+      }
+    }
+    if { $source == "" } {
+      return 0
+    }
+    if { [string match ICG* [[$source getMaster] getName]] } {
+      return 1
+    }
+    set inst $source
+  }
+  return 0
+}
+
+# leaves: clock nets driven by a buffer below a clock gate, with register
+# clock pins
 set leaves {}
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" || [llength [$net getBTerms]] > 0 } {
@@ -44,6 +79,9 @@ foreach net [$block getNets] {
   }
   set cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
   if { $cell == "" || ![$cell is_buffer] } {
+    continue
+  }
+  if { ![leaf_below_gate $driver] } {
     continue
   }
   lappend leaves [list $net $driver $sinks]
