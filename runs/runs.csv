@@ -21,3 +21,4 @@ cts_restitch_leaf_groups,78cb326 draft (chains grouped by leaf; first-pass place
 grt_restitch_latest_arrival,78cb326 (clean checkout),global route,45.4,0,6.7,0,,,61336,chains walked from the latest clock down; 4634 hold buffers at the tree (2750 on scan inputs); 675978 um of wire; stopped before detailed routing
 grt_restitch_unshared_clock,c44d387 (clean checkout; placement of 78cb326),global route,46.5,0,9.3,0,,,58665,chains walked by distance plus unshared clock latency; 1916 hold buffers at the tree and 357 at global route; 667281 um of wire; stopped for the RTL check change
 grt_split_all_leaves,6843917 (clean checkout; RTL with reset-qualified checks),global route,19.6,0,-20.2,0,,,59621,445 leaves split incl. ungated ones; latency spread 193 ps at SS; operand SRAM clocks 150 ps late (hold -20.2 ps at raddr_in); 2638 hold buffers at the tree; stopped before detailed routing
+eco_fourth_trial,60ab79c layout with eco.tcl (no in-session extraction),ECO detailed route (stopped in round 6),-3.3,-3.3,-8.5,,8,,,in-session extraction had rewritten every wire (8.23 M to 3.63 M wiring bytes); without it round 0 ended at 713 violations then 90 62 16 8 8; pin access 5:53; rounds 0 and 1 about 13 min; 24.5 GB peak; stopped for memory
