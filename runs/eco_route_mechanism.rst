@@ -50,9 +50,9 @@ Cause: extraction in the same session
 Both trials extracted the routed block with ``extract_parasitics`` in the
 ECO session, so that repair could work on real parasitics. OpenRCX first
 re-encodes every net's ``dbWire`` (``odb::orderWires``), and that rewrite
-does not keep the geometry. This is a known open issue of OpenROAD
-("extract_parasitics corrupts the routing it measures", issue 11471, where a
-clean route came back with 599 violations). On this block the wire data of
+does not keep the geometry. An open OpenROAD issue, "extract_parasitics
+corrupts the routing it measures", reports the same (a clean route came
+back with 599 violations). On this block the wire data of
 all signal nets shrank to less than half:
 
 .. code-block:: text
