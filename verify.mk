@@ -51,3 +51,9 @@ signoff: final
 	  status=1; \
 	fi; \
 	exit $$status
+
+# Excerpts of both revisions' sign-off timing for runs/
+.PHONY: timing-excerpts
+timing-excerpts:
+	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched --run signoff_base --out runs/timing_base.rst
+	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched_850 --run signoff_850 --out runs/timing_850.rst
