@@ -46,9 +46,13 @@ proc clock_leaf_drivers { root } {
 }
 
 # SRAM clocks on the register tree. Each SRAM gets a buffer of the leaf
-# driver's size beside its pins, fed from the net that feeds the nearest
-# leaf driver, so that it sees the registers' latency. Hanging the pins on
-# the leaf itself would add 50 fF to a leaf and slow its registers' edges.
+# driver's size beside the nearest leaf driver, fed from the same net, so
+# that it sees the registers' latency. Hanging the pins on the leaf itself
+# would add 50 fF to a leaf and slow its registers' edges. A buffer beside
+# the SRAM's pins instead stretched the upper tree net to it: the operand
+# SRAMs' clock then came 70 ps after the registers' mean at the tree and
+# 150 ps at global routing, and hold at their 50 ps read-address check could
+# not be repaired within the setup margin.
 set leaves [dict create]
 set index 0
 foreach entry $::sram_clock_pins {
@@ -98,7 +102,8 @@ foreach entry $::sram_clock_pins {
       }
     }
     set dbu [$block getDbUnitsPerMicron]
-    $buffer setLocation [expr { $pin_x - 2 * $dbu - [$master getWidth] }] $pin_y
+    lassign [$leaf_inst getLocation] leaf_x leaf_y
+    $buffer setLocation [expr { $leaf_x + [$master getWidth] }] $leaf_y
     $buffer setPlacementStatus PLACED
     set sram_buffer($inst_name) $net
     puts [format "post_cts: %s on sram_clock_buffer_%d (%s), fed like %s at %.1f um" $inst_name $index \
@@ -126,7 +131,10 @@ report_stage_timing "cts before repair"
 report_hold_endpoints "cts before repair" $::env(HOLD_SLACK_MARGIN)
 
 # timing repair at both corners, then legalization
-repair_timing_helper
+# Hold buffers may take setup below its margin here. Setup is repaired again
+# at global routing and, on the routed block's own extraction, by the Vt
+# swap stage, while a hold miss left now only grows with the routed clock.
+repair_timing_helper -allow_setup_violations
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
