@@ -1,5 +1,5 @@
 Hold and the hold buffers: chains re-stitched along the clock tree
-=================================================================
+==================================================================
 
 On the first full pass (run signoff_first_pass) hold missed by 8.5 ps on 25
 scan inputs at FF and by 2.7 ps on one at TT, although the flow had repaired
