@@ -6,32 +6,43 @@ match stage, issues each register operation to the stateful ALU array only
 after every older operation on the same register index has written back,
 and retires every descriptor with its result on one of 16 reorder queues in
 arrival order. It is a flat ASAP7 block with 12 two-port SRAM macros, built
-for an 820 MHz core clock and a 250 MHz AHB-Lite control port.
+for an 820 MHz core clock and a 250 MHz AHB-Lite control port, with an
+850 MHz speed grade made by timing ECO on the routed base.
 
 ![routed block, coloured by unit](runs/first_route_units.png)
 
-The routed block (run first_route): CSR bridge (purple) at the west edge,
-per-context state (blue), admission (red) around the index-table SRAMs,
-ready queue (green), reorder (orange) toward the east pins, SRAMs in dark
-grey, clock tree and repair buffers in grey. The empty strips west of each
-SRAM keep its pin edge free for routing.
+The routed block of the first full pass (run first_route): CSR bridge
+(purple) at the west edge, per-context state (blue), admission (red) around
+the index-table SRAMs, ready queue (green), reorder (orange) toward the east
+pins, SRAMs in dark grey, clock tree and repair buffers in grey. The empty
+strips west of each SRAM keep its pin edge free for routing.
 
-**Status: not signed off.** The 820 MHz base has been through scan, clock
-tree, routing and GDS, and the whole `signoff run` ends `SIGNOFF OPEN`: 25
-checks pass, and slack, clocks and electrical miss by small margins that
-`signoff/pending` lists. The layout figures below come from the whole
-sign-off run signoff_first_pass, on the layout built from commit 60ab79c;
-the RTL has not changed since commit be33d5b.
+**Status: not signed off.** The last whole sign-off run, signoff_first_pass
+(layout of commit 60ab79c), ended `SIGNOFF OPEN` with five small misses,
+which `signoff/pending` still lists. Each of their causes has a fix in the
+flow (run records closure_setup, closure_hold, closure_clock,
+closure_electrical and closure_sram_clock), and the base is being rebuilt
+with them by one `make signoff` from a clean checkout (run signoff_base,
+commit 8a74e62, on the RTL of commit 2622837). That run reached global
+routing with setup +46.1 ps and hold +3.5 ps on the flow's corrected
+estimates and no overflow, and is in detailed routing. The figures in the
+targets table come from signoff_first_pass unless a row names another run.
+The 850 MHz grade, its constraints, sign-off configuration and first ECO
+round (Vt swaps) are built and were tried on the first-pass layout; neither
+revision has a sign-off of its own yet.
 
 ## RTL freeze
 
-The RTL is frozen at commit be33d5b, with `READY_DEPTH` 32: 53,100
-synthesized cells (47,562 logic cells and 9,975 registers as sign-off counts
-them), 60,734 placed cells after the tree, repair and taps. The die is
-306.72 x 75.60 um (4.06:1), with a core of 302.40 x 71.28 um that the
-floorplan sizes for 52% utilization of the synthesized area with scan
-counted. From here on an RTL change needs a reason from a report, a review
-or a failing test, and coverage stays in CI.
+The RTL was frozen at commit be33d5b with `READY_DEPTH` 32. After it only
+the RTL's check blocks changed (commit 2622837): each check now counts only
+once a reset has been seen at a clock edge, so that a run from random flop
+values cannot fire it. The logic is the same, but the synthesized gate
+mapping moved, so the base is rebuilt from that RTL: 52,876 synthesized
+cells (53,112 before), and a die of 306.29 x 75.60 um (23,155 um2, within
+the specification's 23,190 um2 outline; 306.72 x 75.60 um before), since the
+floorplan sizes the core for 52% utilization of the synthesized area with
+scan counted. From here on an RTL change needs a reason from a report, a
+review or a failing test, and coverage stays in CI.
 
 ## Targets and results
 
@@ -41,69 +52,79 @@ or a failing test, and coverage stays in CI.
 | issues, no shared indices | at least 99.9% of cycles | 100% | signoff_first_pass (bench `test=workload`) |
 | chain gap, write-back to next issue of the index | at most 7 cycles | 5 | signoff_first_pass (bench `test=chain`, and 5 under full-rate traffic in `test=ordering`) |
 | chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles | signoff_first_pass (bench `test=ordering`) |
-| line and branch coverage | at least 90% | 99.8% and 99.1% | signoff_first_pass |
-| mutants caught | 85% of 30, 70% of 20 control | 100% and 90%; survivor 97 proved equivalent, 91 undecided | signoff_first_pass, `make mutant-proofs` |
-| core clock setup | 820 MHz at SS 0.63 V 100 C, 5% OCV | WNS -3.3 ps, one endpoint (open) | signoff_first_pass |
-| hold | met at SS, TT and FF | -8.5 ps at FF, 25 endpoints; -2.7 ps at TT, one (open) | signoff_first_pass |
+| line and branch coverage | at least 90% | 99.8% and 99.1% | mutant_91_and_assertions (RTL of 2622837) |
+| mutants caught | 85% of 30, 70% of 20 control | 100% and 90%; survivors 91 and 97 proved equivalent outside sign-off | mutant_91_and_assertions, `make mutant-proofs` |
+| core clock setup, 820 MHz | SS 0.63 V 100 C, 5% OCV | WNS -3.3 ps, one endpoint (open); +46.1 ps at global routing in signoff_base | signoff_first_pass |
+| hold | met at SS, TT and FF | -8.5 ps at FF, 25 endpoints; -2.7 ps at TT, one (open); +3.5 ps at global routing in signoff_base | signoff_first_pass |
 | register clock-pin slew | at most 60 ps at TT | 77.7 ps, 37 of 9,975 pins over (open) | signoff_first_pass |
 | Liberty slew limits | every pin | 85 clock-gate SE pins on `test_mode` at 374 ps against 320 ps (open) | signoff_first_pass |
-| port registers near the mean clock arrival | within 30 ps or 5% | 53.3 ps port skew, passes | signoff_first_pass |
-| 850 MHz ECO | sign-off at 1.1765 ns | not started | none |
-| SLVT share | at most 35% (base aims at 30%) | 14.8% | grt_pin_edges |
+| port registers near the mean clock arrival | within 5% of the period | 53.3 ps, passes at 820 MHz (61.0 ps bar) and at 850 MHz (58.8 ps bar) | signoff_first_pass |
+| 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | the first-pass base misses by 46.3 ps on 76 endpoints (272 cells on their paths); round 1 (57 setup swaps, 116 hold swaps, 173 cells resized, nothing moved or rerouted) closed setup at +10.2 ps in the flow on that layout; not signed off | histogram_850, vt_swap_stage, eco850 trial |
+| SLVT share | at most 35% (base aims at 30%) | 15.3% at global routing | signoff_base (global route) |
 | starting utilization | 52% | 52.1% at the floorplan; 57.8% as sign-off counts the final core | placement_depth32, signoff_first_pass |
-| outline aspect | 4:1 | 306.72 x 75.60 um, 4.06:1 | signoff_first_pass |
+| outline | at most 23,190 um2, 4:1 | 306.29 x 75.60 um, 23,155 um2, 4.05:1 | signoff_base (floorplan) |
 | static IR drop | at most 3% per rail (base aims at 2.8%) | 1.92% (13.4 mV) | signoff_first_pass |
 | power | none set | 85.5 mW on the bench workload, 68.9 mW of it the SRAMs' stated figure | signoff_first_pass |
 | DRC, routing, LVS | clean | clean (LVS traces metal to pins only, the kit has no LVS deck) | signoff_first_pass |
-| instances | planned about 50,000, ceiling 100,000 | 53,100 synthesized, 60,734 placed | signoff_first_pass |
+| instances | planned about 50,000, ceiling 100,000 | 52,876 synthesized, 59,155 at global routing | signoff_base |
 | ready-queue depth | 32 to 64 | 32 | first_synthesis |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, plan, review table, integration notes and the Rumur models
-  (both pass; nine planted faults are each caught).
-- Full-size RTL of every unit, frozen at be33d5b.
-- Testbench and reference model. Bench, coverage, mutants and gate-level
-  runs on the synthesized and final netlists (from three random starts and
-  from all ones) pass in sign-off.
-- Constraints for `func` and `shift`, scan swap and stitching into nine
-  chains, the designed clock tree, global and detailed routing with no
-  overflow and no violation, GDS. Sign-off passes DRC, routing, LVS, grid,
-  macros, placement, equivalence, RTL match, structure, crossings, power,
-  IR drop, corners, parasitics, SDC, constrained, exceptions and goals.
+- Specification, plan, review table, integration notes (both revisions)
+  and the Rumur models (both pass; nine planted faults are each caught).
+- Full-size RTL of every unit. Its checks count only after a seen reset
+  (run mutant_91_and_assertions: from random starts the old checks fired
+  in 5 of 8 seeds, the new ones in none, and a forced violation still
+  fires).
+- Testbench and reference model; bench, coverage, mutants and gate-level
+  runs pass in sign-off. Mutant 91 is proved equivalent by a unit miter
+  whose environment is itself proved; `signoff` still counts it as a
+  survivor, within the control bar.
+- Constraints for `func` and `shift` at 820 MHz, and for `func` at
+  850 MHz; sign-off configurations of both revisions, the 850 MHz one with
+  its `[frozen]` table and goals (frozen check passed on a trial ECO of the
+  first-pass layout: 173 cells resized, nothing moved, M8 and M9 unchanged).
+- The flow's parasitic estimates correlated with sign-off's extraction
+  (run rc_correlation: the worst hundred setup paths read 45 ps optimistic,
+  now 1 ps pessimistic on average).
+- Scan chains re-stitched along the clock tree after it is built, with
+  their members, lengths and synchronizer pairs kept; hold buffers at the
+  tree fell from 4,923 to 1,916 on the same RTL (run closure_hold).
+- Wide gated clock leaves split, each `scan_out` buffered, slew and hold
+  margins set from the measured gaps, and a post-route stage that repairs
+  setup and hold by Vt swaps on the routed block's own extraction without
+  moving a cell or a wire (run vt_swap_stage).
+- The ECO detailed route's million violations explained: extraction in the
+  same session rewrites every routed wire (run eco_route_mechanism).
+- Hand-off views of both revisions by `make handoff`, checked by reading
+  the models back (run handoff_views, on the first-pass layout).
 - The project's own checks (scan shift simulation through every chain,
   four-state reset simulation, SLVT share, utilization), each seen to fail
-  on a bad input, run under `make signoff`.
+  on a bad input, run under `make signoff` on both databases.
 
-Open (each in `signoff/pending` with its figure):
+Open:
 
-- Setup misses by 3.3 ps on one endpoint at SS, and hold by up to 8.5 ps on
-  25 scan-input endpoints at FF. The flow met both with margin on
-  global-routing estimates. Two trials of a timing ECO on the routed
-  database (`flow/scripts/eco.tcl`, run record eco_first_trial) read
-  exactly sign-off's timing from the flow's own extraction and made the
-  edits (81 hold buffers, four `scan_out` buffers, the `test_mode` net
-  buffered), but their detailed routing started from over a million
-  violations and was stopped, so nothing of them is in the layout.
-- 37 register clock pins are over the 60 ps slew bar at TT (worst 77.7 ps),
-  because the leaf clusters were sized on M5 wire estimates.
-- The `test_mode` net reaches 85 clock-gate SE pins at 374 ps, over
-  Liberty's 320 ps, and four `scan_out` ports have no output buffer because
-  the chains are stitched after the flow buffers the ports.
-- The 850 MHz ECO has not started.
-- Control mutant 91 (a clock gate's reset term on set and way flops that
-  have no reset and are rewritten whenever a context is taken) survives.
-  Its unit miter passes only under assumptions about admission and issue
-  that no proof covers, so it is undecided. Mutant 97 is proved equivalent
-  at the block's depth.
-- The RTL's own assertions are not qualified by a seen reset, so a run that
-  starts from random flop values can fire them in the first two cycles.
-  The bench starts from zeros, where this does not happen.
-- Hold repair at the tree inserted about 4,900 buffers once the clock gates
-  stood among their flops, twice as many as before; the cause was not
-  analysed.
+- Neither revision is signed off. The base's rebuild with every fix
+  (signoff_base) has not finished, so the misses of signoff_first_pass
+  stand in `signoff/pending`: setup -3.3 ps, hold -8.5 ps, clock-pin slew
+  77.7 ps, `test_mode` slew 374 ps, four unbuffered `scan_out` ports.
+- The 850 MHz grade has no sign-off run; its rounds, sign-off and own
+  checks are in `make signoff` after the base's.
+- The ECO detailed route with new cells fell from 713 to 8 violations in six
+  rounds and was stopped for memory; no ECO that adds cells has reached
+  zero violations yet. The 850 MHz round 1 needs no routing.
+- `make handoff` has built only the first-pass base's views.
+- The SRAM clock buffers now stand beside their leaf drivers, and the
+  worst SRAM clock-pin slew reads 153 ps at global routing (the sign-off
+  slew bar covers register clock pins only); the operand SRAMs are clocked
+  about 100 ps after the registers' mean (run closure_sram_clock).
+- The reorder unit's spread west of its region was left, since the
+  corrected estimates account for the setup gap.
+- The 850 MHz goal of at most 5% instances touched divides by the first
+  pass's 60,734 placed cells until the rebuilt base is frozen.
 
 ## Notes
 
@@ -146,11 +167,16 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 |---|---|
 | `make ci` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check and its self-test, and `signoff run --early` on the placed database |
 | `make bench`, `make coverage`, `make mutants` | the testbench, coverage and mutants through `signoff` |
-| `make mutant-proofs` | the equivalence proofs of the surviving control mutants (outside CI; fails while mutant 91 is undecided) |
+| `make mutant-proofs` | the equivalence proofs of the surviving control mutants 91 and 97, and of the environment that 91's proof assumes (outside CI, about ten minutes) |
 | `make model` | the Rumur protocol models and their planted faults (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage reruns when the content of its inputs changes |
-| `make handoff` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/handoff/base` |
-| `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` and the project's own checks |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make final` | the base flow by stage; `swap` is the Vt-swap repair on the routed block's own extraction; each stage reruns when the content of its inputs changes |
+| `make eco850` | the 850 MHz rounds on the routed base (round 1: Vt swaps), then fill, final report and GDS, in flow variant `eco850` |
+| `make histogram-850` | the endpoints and cells of the routed base that fail at 1.1765 ns, by unit and path group |
+| `make signoff` | the base from a clean checkout to GDS, the whole `signoff run` and the project's own checks, then the 850 MHz rounds, their `signoff run` and the own checks on that database |
+| `make own-checks`, `make own-checks-850` | scan shift simulation, four-state reset simulation, SLVT share and utilization on either database |
+| `make timing-excerpts` | the timing excerpts of both sign-off runs in `runs/` |
+| `make handoff`, `make handoff-base`, `make handoff-850` | the hand-off views of both revisions, or of one, in `build/handoff/<revision>`: GDS, abstract LEF, Liberty models at SS and FF (without port driving cells or derates), netlists with and without physical cells, sign-off SPEF at SS, TT and FF, the SDC of both modes and the chain description; never starts the flow or sign-off, and fails on a missing input (run handoff_views) |
+| `make handoff-check-selftest` | the Liberty read-back check on the base's models with slow and fast swapped, which must fail |
 
 `build/` may be a link to a scratch disk. CI runs `.ci/run`, which installs
 its Debian packages and calls `make ci`.
