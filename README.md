@@ -59,7 +59,7 @@ review or a failing test, and coverage stays in CI.
 | register clock-pin slew | at most 60 ps at TT | 77.7 ps, 37 of 9,975 pins over (open) | signoff_first_pass |
 | Liberty slew limits | every pin | 85 clock-gate SE pins on `test_mode` at 374 ps against 320 ps (open) | signoff_first_pass |
 | port registers near the mean clock arrival | within 5% of the period | 53.3 ps, passes at 820 MHz (61.0 ps bar) and at 850 MHz (58.8 ps bar) | signoff_first_pass |
-| 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | the first-pass base misses by 46.3 ps on 76 endpoints (272 cells on their paths); round 1 (57 setup swaps, 116 hold swaps, 173 cells resized, nothing moved or rerouted) closed setup at +10.2 ps in the flow on that layout; not signed off | histogram_850, vt_swap_stage, eco850 trial |
+| 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | the first-pass base misses by 46.3 ps on 76 endpoints (272 cells on their paths); round 1 (57 setup swaps, 116 hold swaps, 173 cells resized, nothing moved or rerouted) closed setup at +10.2 ps in the flow on that layout; not signed off | histogram_850, vt_swap_stage, eco850_trial |
 | SLVT share | at most 35% (base aims at 30%) | 15.3% at global routing | signoff_base (global route) |
 | starting utilization | 52% | 52.1% at the floorplan; 57.8% as sign-off counts the final core | placement_depth32, signoff_first_pass |
 | outline | at most 23,190 um2, 4:1 | 306.29 x 75.60 um, 23,155 um2, 4.05:1 | signoff_base (floorplan) |
