@@ -101,7 +101,7 @@ the specification, and the test or run that covers it.
      - medium
      - The base repairs setup with 45 ps of margin and keeps SLVT within
        30%. The 850 MHz slack histogram is taken before the first ECO round.
-     - open: the flow repairs with the 45 ps margin; the base's run record with its SLVT share and 850 MHz histogram does not exist yet
+     - partly: on the first-pass layout (SLVT 14.8%) 76 endpoints fail at 1.1765 ns by up to 46.3 ps, with 272 cells (0.45%) on their paths (run histogram_850), and Vt swaps alone closed them in the flow with 173 cells resized (run eco850_trial); the rebuilt base has no histogram yet
    * - R12
      - A 32-bit seed does not define a 32-to-4-bit Toeplitz hash, which
        needs a 35-bit key.

@@ -24,3 +24,4 @@ grt_split_all_leaves,6843917 (clean checkout; RTL with reset-qualified checks),g
 eco_fourth_trial,60ab79c layout with eco.tcl (no in-session extraction),ECO detailed route (stopped in round 6),-3.3,-3.3,-8.5,,8,,,in-session extraction had rewritten every wire (8.23 M to 3.63 M wiring bytes); without it round 0 ended at 713 violations then 90 62 16 8 8; pin access 5:53; rounds 0 and 1 about 13 min; 24.5 GB peak; stopped for memory
 cts_split_gated_only,ca464bd (clean checkout of 6843917; tree stage rerun),clock tree,18.4,0,-18.6,,,,,421 gated leaves split; operand SRAM clocks 70 ps after the registers mean; setup repair stuck at u_admit decide-gate enable (18.5 ps) and hold repair refused within the setup margin (RSZ-0064; 2 hold buffers); stopped
 eco850_trial,f06950b round 1 on the first-pass layout (make eco850 in a scratch build),850 MHz round 1 to GDS,10.2,0,-7.9,,,,60746,flow extraction at 1.1765 ns: 76 endpoints at -46.3 ps before; 57 setup swaps in two rounds and 116 hold swaps; frozen check passes with 173 cells resized and 0 moved or rerouted; about 17 min to GDS on four threads
+signoff_base,8a74e62 (clean checkout started at 6843917; RTL of 2622837),detailed route round 10 (not finished),46.1,0,3.5,0,711,,59155,global route with no overflow; detailed routing stalls at x 30-50 um y 0-20 um where cell density reaches 88%; 2740 hold buffers at the tree; 421 gated leaves split

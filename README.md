@@ -21,15 +21,16 @@ strips west of each SRAM keep its pin edge free for routing.
 (layout of commit 60ab79c), ended `SIGNOFF OPEN` with five small misses,
 which `signoff/pending` still lists. Each of their causes has a fix in the
 flow (run records closure_setup, closure_hold, closure_clock,
-closure_electrical and closure_sram_clock), and the base is being rebuilt
-with them by one `make signoff` from a clean checkout (run signoff_base,
-commit 8a74e62, on the RTL of commit 2622837). That run reached global
-routing with setup +46.1 ps and hold +3.5 ps on the flow's corrected
-estimates and no overflow, and is in detailed routing. The figures in the
-targets table come from signoff_first_pass unless a row names another run.
-The 850 MHz grade, its constraints, sign-off configuration and first ECO
-round (Vt swaps) are built and were tried on the first-pass layout; neither
-revision has a sign-off of its own yet.
+closure_electrical and closure_sram_clock). The base was rebuilt with them
+by `make signoff` in a clean checkout (run signoff_base, commit 8a74e62, on
+the RTL of commit 2622837): it reached global routing with setup +46.1 ps
+and hold +3.5 ps on the corrected estimates and no overflow, but detailed
+routing stalled at 711 violations after ten rounds in a corner where cell
+density reaches 88% (run record signoff_base_route), so neither revision
+has a sign-off of its own. The figures in the targets table come from
+signoff_first_pass unless a row names another run. The 850 MHz grade's
+constraints, sign-off configuration and first ECO round (Vt swaps) are
+built and were tried on the first-pass layout.
 
 ## RTL freeze
 
@@ -66,7 +67,7 @@ review or a failing test, and coverage stays in CI.
 | static IR drop | at most 3% per rail (base aims at 2.8%) | 1.92% (13.4 mV) | signoff_first_pass |
 | power | none set | 85.5 mW on the bench workload, 68.9 mW of it the SRAMs' stated figure | signoff_first_pass |
 | DRC, routing, LVS | clean | clean (LVS traces metal to pins only, the kit has no LVS deck) | signoff_first_pass |
-| instances | planned about 50,000, ceiling 100,000 | 52,876 synthesized, 59,155 at global routing | signoff_base |
+| instances | planned about 50,000, ceiling 100,000 | 52,876 synthesized, 59,155 at global routing | signoff_base (global route) |
 | ready-queue depth | 32 to 64 | 32 | first_synthesis |
 
 ## What is closed and what is open
@@ -108,9 +109,13 @@ Closed:
 Open:
 
 - Neither revision is signed off. The base's rebuild with every fix
-  (signoff_base) has not finished, so the misses of signoff_first_pass
-  stand in `signoff/pending`: setup -3.3 ps, hold -8.5 ps, clock-pin slew
-  77.7 ps, `test_mode` slew 374 ps, four unbuffered `scan_out` ports.
+  (signoff_base) stalled in detailed routing at 711 violations, where the
+  context-state corner (x 30 to 50 um, y 0 to 20 um) packs scan flops,
+  hold buffers and split clock leaves to 88% cell density; that region
+  must be kept below the global density in the next run. The misses of
+  signoff_first_pass therefore stand in `signoff/pending`: setup -3.3 ps,
+  hold -8.5 ps, clock-pin slew 77.7 ps, `test_mode` slew 374 ps, four
+  unbuffered `scan_out` ports.
 - The 850 MHz grade has no sign-off run; its rounds, sign-off and own
   checks are in `make signoff` after the base's.
 - The ECO detailed route with new cells fell from 713 to 8 violations in six
