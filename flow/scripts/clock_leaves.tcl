@@ -8,10 +8,19 @@
 # longer side, each driven by a copy of the leaf buffer at the group's
 # centroid. The copies hang on the same input net, so the depth of the tree
 # stays the same.
+#
+# Leaves of four sinks or fewer are left whole. The context-state entries
+# have eight flops under a gate, spread over up to 45 um, and the tree gives
+# each entry two such leaves. None of their pins was among those over the bar
+# on the first full pass, where 177 of them spanned more than 30 um unsplit.
+# Splitting them on the rebuild added 439 BUFx16f copies, most of them in the
+# context-state corner at x 30-60, y 0-20 um, where cell density then reached
+# 88% and detailed routing stalled at about 700 violations.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_span_bound [expr { 30 * $dbu }]
 set leaf_group_span [expr { 24 * $dbu }]
+set leaf_min_sinks 5
 
 proc leaf_is_register_pin { iterm } {
   set inst [$iterm getInst]
@@ -74,7 +83,7 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if { $driver == "" || [llength $sinks] < 4 } {
+  if { $driver == "" || [llength $sinks] < $leaf_min_sinks } {
     continue
   }
   set cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
