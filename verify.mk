@@ -42,10 +42,10 @@ ci:
 # for each revision the command and the project's own checks
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mindanao_sched -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mindanao_sched -j 8 --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	if $(MAKE) eco850; then \
-	  signoff run signoff/mindanao_sched_850.toml --out build/signoff/mindanao_sched_850 -j 8 || status=1; \
+	  signoff run signoff/mindanao_sched_850.toml --out build/signoff/mindanao_sched_850 -j 8 --record || status=1; \
 	  $(MAKE) own-checks-850 || status=1; \
 	else \
 	  status=1; \

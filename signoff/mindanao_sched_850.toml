@@ -124,9 +124,11 @@ layers = ["M8", "M9"]
 figure = "period_ns"
 max = 1.1765
 
-# Cells added, removed, resized and moved, as a share of the base's 60,734
-# placed cells (signoff_first_pass), stay within 5%.
+# Cells added, removed, resized and moved, as a share of the base's placed
+# cells, stay within 5%. The base's count is this run's placed cells less the
+# cells that the rounds added, plus those that they removed, so the goal
+# follows the frozen base without a number written in.
 [[goal]]
 figure = "eco_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 60734"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 5.0
