@@ -12,8 +12,10 @@ help:
 # flow: OpenROAD-flow-scripts to GDS
 
 FLOW_HOME ?= /opt/orfs/flow
-# Runs repeat exactly at a fixed thread count.
+# Runs repeat exactly at a fixed thread count. Detailed routing, which is
+# most of the run and the only stage that runs alone, takes twelve.
 FLOW_CORES ?= 6
+FLOW_ROUTE_CORES ?= 12
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/mindanao_sched/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
@@ -101,7 +103,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
 
 # global route, antenna repair, detailed route and fill cells
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.md5
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(ORFS) do-5_1_grt
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # setup repair on the routed block's own extraction, by threshold-voltage
 # swaps that keep every cell's footprint and wires

@@ -58,6 +58,14 @@ export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/post_floorplan.tcl
 
 # placement
+# A site of padding on each side of every cell, in global placement and in
+# every legalization after it. On the rebuild of the base, detailed routing
+# stalled at about 700 violations (shorts and end-of-line rules on M2) in a
+# 10 x 15 um patch of the context state where abutting OA33 gates, scan flops
+# and the buffers of its broadcast nets left too few M2 access points, while
+# global routing saw no overflow there.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_place.tcl
 
 # clock tree
