@@ -47,7 +47,8 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.md5 flow/scripts/post_global_place.tcl f
 CTS_INPUTS = $(FLOW_STAMPS)/place.md5 flow/scripts/wire_rc.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
   flow/scripts/clock_leaves.tcl flow/scripts/scan_restitch.tcl \
   flow/scripts/flow_report.tcl
-ROUTE_INPUTS = $(FLOW_STAMPS)/cts.md5 flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
+ROUTE_INPUTS = $(FLOW_STAMPS)/cts.md5 flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl \
+  flow/scripts/route_clean.tcl
 SWAP_INPUTS = $(FLOW_STAMPS)/route.md5 flow/scripts/vt_swap.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/swap.md5 flow/scripts/pre_final_report.tcl
 
@@ -104,7 +105,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
 # global route, antenna repair, detailed route and fill cells
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.md5
 	$(ORFS) do-5_1_grt
-	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_clean.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_clean
+	$(ORFS) do-5_3_fillcell do-5_route.sdc
 
 # setup repair on the routed block's own extraction, by threshold-voltage
 # swaps that keep every cell's footprint and wires
