@@ -16,8 +16,9 @@ macros, power grid, netlist function and scan chains, so either can be
 dropped into the same place in the floorplan. The 850 MHz grade is made by a
 timing ECO on the routed 820 MHz base. Its first round only swaps cells to a
 faster threshold voltage, which keeps every footprint and wire, and the ECO
-may touch at most 5% of the base's 60,734 placed cells (the count of run
-signoff_first_pass, which the goal uses).
+may touch at most 5% of the base's placed cells (60,734 in run
+signoff_first_pass; the goal takes the frozen base's count from the run's
+own figures).
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +60,10 @@ removed, resized and moved within 5%.
 The die is 306.72 x 75.60 um (run signoff_first_pass). Unless a figure
 names another run, it comes from run signoff_first_pass, the whole sign-off
 of the first-pass base layout (flow files of commit 60ab79c). The runs of the delivered
-databases are signoff_base and signoff_850, and neither has finished yet,
-so no figure of the 850 MHz grade is given here.
+databases are the rebuilt base's sign-off and the 850 MHz sign-off on it,
+and neither has run yet, since no rebuild of the base has finished detailed
+routing (run record closure_route_density); so no figure of the 850 MHz
+grade is given here.
 
 Neighbours
 ----------

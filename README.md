@@ -22,15 +22,20 @@ strips west of each SRAM keep its pin edge free for routing.
 which `signoff/pending` still lists. Each of their causes has a fix in the
 flow (run records closure_setup, closure_hold, closure_clock,
 closure_electrical and closure_sram_clock). The base was rebuilt with them
-by `make signoff` in a clean checkout (run signoff_base, commit 8a74e62, on
-the RTL of commit 2622837): it reached global routing with setup +46.1 ps
-and hold +3.5 ps on the corrected estimates and no overflow, but detailed
-routing stalled at 711 violations after ten rounds in a corner where cell
-density reaches 88% (run record signoff_base_route), so neither revision
-has a sign-off of its own. The figures in the targets table come from
-signoff_first_pass unless a row names another run. The 850 MHz grade's
-constraints, sign-off configuration and first ECO round (Vt swaps) are
-built and were tried on the first-pass layout.
+on the RTL of commit 2622837, and no rebuild has yet finished detailed
+routing: every attempt crowded in the context state's south-west corner
+(run record closure_route_density). Run signoff_base (commit 8a74e62)
+stalled at 711 markers; base_route_r4 (commit e275208, fewer split clock
+leaves) at 75; base_pad (commit 448f6c7, a site of padding on each side of
+every cell) reached one marker at round 15, with setup +38.6 ps and hold
++9.8 ps on the flow's estimates at global routing and no overflow, and
+held that marker to round 43 and beyond. Since commit 37b47a3 the flow
+bounds detailed routing at 24 rounds and reroutes the nets of any marker
+left in a stage of its own. Neither revision has a sign-off of its own.
+The figures in the targets table come from signoff_first_pass unless a row
+names another run. The 850 MHz grade's constraints, sign-off configuration
+and first ECO round (Vt swaps) are built and were tried on the first-pass
+layout.
 
 ## RTL freeze
 
@@ -55,19 +60,19 @@ review or a failing test, and coverage stays in CI.
 | chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles | signoff_first_pass (bench `test=ordering`) |
 | line and branch coverage | at least 90% | 99.8% and 99.1% | mutant_91_and_assertions (RTL of 2622837) |
 | mutants caught | 85% of 30, 70% of 20 control | 100% and 90%; survivors 91 and 97 proved equivalent outside sign-off | mutant_91_and_assertions, `make mutant-proofs` |
-| core clock setup, 820 MHz | SS 0.63 V 100 C, 5% OCV | WNS -3.3 ps, one endpoint (open); +46.1 ps at global routing in signoff_base | signoff_first_pass |
-| hold | met at SS, TT and FF | -8.5 ps at FF, 25 endpoints; -2.7 ps at TT, one (open); +3.5 ps at global routing in signoff_base | signoff_first_pass |
+| core clock setup, 820 MHz | SS 0.63 V 100 C, 5% OCV | WNS -3.3 ps, one endpoint (open); +38.6 ps at global routing in base_pad (flow estimate) | signoff_first_pass |
+| hold | met at SS, TT and FF | -8.5 ps at FF, 25 endpoints; -2.7 ps at TT, one (open); +9.8 ps at global routing in base_pad (flow estimate) | signoff_first_pass |
 | register clock-pin slew | at most 60 ps at TT | 77.7 ps, 37 of 9,975 pins over (open) | signoff_first_pass |
 | Liberty slew limits | every pin | 85 clock-gate SE pins on `test_mode` at 374 ps against 320 ps (open) | signoff_first_pass |
 | port registers near the mean clock arrival | within 5% of the period | 53.3 ps, passes at 820 MHz (61.0 ps bar) and at 850 MHz (58.8 ps bar) | signoff_first_pass |
 | 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | the first-pass base misses by 46.3 ps on 76 endpoints (272 cells on their paths); round 1 (57 setup swaps, 116 hold swaps, 173 cells resized, nothing moved or rerouted) closed setup at +10.2 ps in the flow on that layout; not signed off | histogram_850, vt_swap_stage, eco850_trial |
-| SLVT share | at most 35% (base aims at 30%) | 15.3% at global routing | signoff_base (global route) |
+| SLVT share | at most 35% (base aims at 30%) | 15.4% at global routing | base_pad (global route) |
 | starting utilization | 52% | 52.1% at the floorplan; 57.8% as sign-off counts the final core | placement_depth32, signoff_first_pass |
 | outline | at most 23,190 um2, 4:1 | 306.29 x 75.60 um, 23,155 um2, 4.05:1 | signoff_base (floorplan) |
 | static IR drop | at most 3% per rail (base aims at 2.8%) | 1.92% (13.4 mV) | signoff_first_pass |
 | power | none set | 85.5 mW on the bench workload, 68.9 mW of it the SRAMs' stated figure | signoff_first_pass |
 | DRC, routing, LVS | clean | clean (LVS traces metal to pins only, the kit has no LVS deck) | signoff_first_pass |
-| instances | planned about 50,000, ceiling 100,000 | 52,876 synthesized, 59,155 at global routing | signoff_base (global route) |
+| instances | planned about 50,000, ceiling 100,000 | 52,876 synthesized, 58,402 at global routing | base_pad (global route) |
 | ready-queue depth | 32 to 64 | 32 | first_synthesis |
 
 ## What is closed and what is open
@@ -88,6 +93,9 @@ Closed:
   850 MHz; sign-off configurations of both revisions, the 850 MHz one with
   its `[frozen]` table and goals (frozen check passed on a trial ECO of the
   first-pass layout: 173 cells resized, nothing moved, M8 and M9 unchanged).
+  Its touched-cell goal divides by the frozen base's placed cells, taken
+  from the run's own figures (placed cells less added, plus removed): 0.28%
+  on that trial.
 - The flow's parasitic estimates correlated with sign-off's extraction
   (run rc_correlation: the worst hundred setup paths read 45 ps optimistic,
   now 1 ps pessimistic on average).
@@ -108,11 +116,13 @@ Closed:
 
 Open:
 
-- Neither revision is signed off. The base's rebuild with every fix
-  (signoff_base) stalled in detailed routing at 711 violations, where the
-  context-state corner (x 30 to 50 um, y 0 to 20 um) packs scan flops,
-  hold buffers and split clock leaves to 88% cell density; that region
-  must be kept below the global density in the next run. The misses of
+- Neither revision is signed off. No rebuild of the base has finished
+  detailed routing (run record closure_route_density): the context state's
+  corner, where each entry's eight flops get a root and two BUFx16f leaves
+  of clock tree, crowds M2 pin access. With padding, base_pad came down to
+  one marker (an M3 spacing to a VSS via landing) that later rounds did
+  not move; the bounded route and the reroute stage (`route_clean.tcl`)
+  that should clear it have not run on a real marker yet. The misses of
   signoff_first_pass therefore stand in `signoff/pending`: setup -3.3 ps,
   hold -8.5 ps, clock-pin slew 77.7 ps, `test_mode` slew 374 ps, four
   unbuffered `scan_out` ports.
@@ -128,8 +138,9 @@ Open:
   about 100 ps after the registers' mean (run closure_sram_clock).
 - The reorder unit's spread west of its region was left, since the
   corrected estimates account for the setup gap.
-- The 850 MHz goal of at most 5% instances touched divides by the first
-  pass's 60,734 placed cells until the rebuilt base is frozen.
+- The context state's gated clock subtrees (about three BUFx16f for every
+  eight flops) were left as the tree builder makes them; a lighter subtree
+  for those gates has not been tried.
 
 ## Notes
 
@@ -174,7 +185,7 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 | `make bench`, `make coverage`, `make mutants` | the testbench, coverage and mutants through `signoff` |
 | `make mutant-proofs` | the equivalence proofs of the surviving control mutants 91 and 97, and of the environment that 91's proof assumes (outside CI, about ten minutes) |
 | `make model` | the Rumur protocol models and their planted faults (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make final` | the base flow by stage; `swap` is the Vt-swap repair on the routed block's own extraction; each stage reruns when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make final` | the base flow by stage; `route` is global routing, detailed routing bounded at 24 rounds on twelve threads (`FLOW_ROUTE_CORES`; the other stages on six, `FLOW_CORES`), the reroute of any marker left, and fill; `swap` is the Vt-swap repair on the routed block's own extraction; each stage reruns when the content of its inputs changes |
 | `make eco850` | the 850 MHz rounds on the routed base (round 1: Vt swaps), then fill, final report and GDS, in flow variant `eco850` |
 | `make histogram-850` | the endpoints and cells of the routed base that fail at 1.1765 ns, by unit and path group |
 | `make signoff` | the base from a clean checkout to GDS, the whole `signoff run` and the project's own checks, then the 850 MHz rounds, their `signoff run` and the own checks on that database |
