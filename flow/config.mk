@@ -87,11 +87,6 @@ export MINDANAO_FLOW_SDC = $(PROJECT_DIR)/flow/mindanao_sched_flow.sdc
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_route.tcl
-# Detailed routing stops after 24 rounds. The first pass was clean after 17;
-# on the rebuild, one run held 75 markers from round 14 and another one
-# marker from round 15 to round 43 and beyond, with single rounds of up to
-# 21 minutes. What remains is rerouted net by net (route_clean.tcl).
-export DETAILED_ROUTE_END_ITERATION = 24
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/pre_final_report.tcl

@@ -103,15 +103,16 @@ VSS via landing at (18.71, 11.32) um. No later round moved it: at round 43
 it was still there, and round 41 alone took 21 minutes. The run was left
 going in the background; it had not finished when this record was written.
 
-Third fix, in the flow: detailed routing stops after 24 rounds
-(``DETAILED_ROUTE_END_ITERATION``), and a stage of its own
+Third fix, in the flow: a stage of its own after detailed routing
 (``flow/scripts/route_clean.tcl``, between detailed routing and fill)
 takes the wires off every signal net that the router's final report names,
 routes them again with every other net kept, as in the ECO mechanism of
 record eco_route_mechanism, and fails if any marker remains. It was run on
 two reports of the first-pass database: with no marker it only copies the
 database, and with a marker between supply wires only it stops with an
-error. It has not yet rerouted a real marker.
+error. It has not yet rerouted a real marker. Detailed routing keeps the
+flow's 64 rounds, so that base_pad's running route is the flow's own; a
+bound at 24 rounds was weighed and left out for that reason.
 
 A soft-blockage comb over the corner was also tried to global routing
 (run base_comb_trial, uncommitted: twelve stripes of 1.08 um every

@@ -1,8 +1,8 @@
 # Last violations of detailed routing, rerouted incrementally
 #
-# The router can end its rounds with a marker that none of its later rounds
-# moves (on the rebuild of the base: one M3 spacing between a context-state
-# net and a supply via's landing, from round 15 to the last). Each signal
+# The router can end its 64 rounds with a marker that none of its later
+# rounds moves (on the rebuild of the base: one M3 spacing between a
+# context-state net and a supply via's landing, from round 15 on). Each signal
 # net named in the router's final report loses its wires and is routed
 # again while every other net keeps its own; the stage fails if any marker
 # remains. With a clean report it only copies the database.
@@ -48,7 +48,7 @@ if { [llength $markers] > 0 } {
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clean.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clean_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/5_route_clean_maze.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_maze $::env(RESULTS_DIR)/5_route_clean_maze.log -droute_end_iter 64 \
     -drc_report_iter_step 5 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route_clean: detailed route left $violations violations"

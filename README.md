@@ -29,9 +29,8 @@ stalled at 711 markers; base_route_r4 (commit e275208, fewer split clock
 leaves) at 75; base_pad (commit 448f6c7, a site of padding on each side of
 every cell) reached one marker at round 15, with setup +38.6 ps and hold
 +9.8 ps on the flow's estimates at global routing and no overflow, and
-held that marker to round 43 and beyond. Since commit 37b47a3 the flow
-bounds detailed routing at 24 rounds and reroutes the nets of any marker
-left in a stage of its own. Neither revision has a sign-off of its own.
+held that marker to round 43 and beyond. The flow now reroutes the nets of
+any marker that detailed routing leaves, in a stage of its own. Neither revision has a sign-off of its own.
 The figures in the targets table come from signoff_first_pass unless a row
 names another run. The 850 MHz grade's constraints, sign-off configuration
 and first ECO round (Vt swaps) are built and were tried on the first-pass
@@ -121,8 +120,8 @@ Open:
   corner, where each entry's eight flops get a root and two BUFx16f leaves
   of clock tree, crowds M2 pin access. With padding, base_pad came down to
   one marker (an M3 spacing to a VSS via landing) that later rounds did
-  not move; the bounded route and the reroute stage (`route_clean.tcl`)
-  that should clear it have not run on a real marker yet. The misses of
+  not move; the reroute stage (`route_clean.tcl`) that should clear it
+  has not run on a real marker yet. The misses of
   signoff_first_pass therefore stand in `signoff/pending`: setup -3.3 ps,
   hold -8.5 ps, clock-pin slew 77.7 ps, `test_mode` slew 374 ps, four
   unbuffered `scan_out` ports.
@@ -185,7 +184,7 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 | `make bench`, `make coverage`, `make mutants` | the testbench, coverage and mutants through `signoff` |
 | `make mutant-proofs` | the equivalence proofs of the surviving control mutants 91 and 97, and of the environment that 91's proof assumes (outside CI, about ten minutes) |
 | `make model` | the Rumur protocol models and their planted faults (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make final` | the base flow by stage; `route` is global routing, detailed routing bounded at 24 rounds on twelve threads (`FLOW_ROUTE_CORES`; the other stages on six, `FLOW_CORES`), the reroute of any marker left, and fill; `swap` is the Vt-swap repair on the routed block's own extraction; each stage reruns when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make final` | the base flow by stage; `route` is global routing, detailed routing on twelve threads (`FLOW_ROUTE_CORES`; the other stages on six, `FLOW_CORES`), the reroute of any marker left, and fill; `swap` is the Vt-swap repair on the routed block's own extraction; each stage reruns when the content of its inputs changes |
 | `make eco850` | the 850 MHz rounds on the routed base (round 1: Vt swaps), then fill, final report and GDS, in flow variant `eco850` |
 | `make histogram-850` | the endpoints and cells of the routed base that fail at 1.1765 ns, by unit and path group |
 | `make signoff` | the base from a clean checkout to GDS, the whole `signoff run` and the project's own checks, then the 850 MHz rounds, their `signoff run` and the own checks on that database |
