@@ -133,9 +133,9 @@ routing to one marker, the comb was not kept.
 Open
 ----
 
-No detailed route of the rebuilt base has finished. The next run is
-base_pad's global-routing database through the bounded detailed route and
-``route_clean.tcl``, then the Vt-swap stage, the final stage and sign-off.
+No detailed route of the rebuilt base has finished. The next steps are
+base_pad's detailed route to its end, ``route_clean.tcl`` on what it
+leaves, then the Vt-swap stage, the final stage and sign-off.
 The context state's clock subtrees, about three BUFx16f for every eight
 flops, are the densest cells of the corner and were left as the tree
 builder makes them; a lighter subtree for those gates (one leaf, or a
