@@ -99,9 +99,10 @@ Base_pad's detailed routing (twelve threads) fell from 654 markers at
 round 5 to 1 at round 15, 62 minutes into the stage; round 5's 654 lay in
 the same context state, now at x 10-30, y 0-20 um, where it had spread. The
 one marker left is an M3 spacing between ``u_context_state/_01969_`` and a
-VSS via landing at (18.71, 11.32) um. No later round moved it: at round 43
-it was still there, and round 41 alone took 21 minutes. The run was left
-going in the background; it had not finished when this record was written.
+VSS via landing at (18.71, 11.32) um. No later round moved it: it was
+still there after round 48, 2 h 15 min into the stage, and rounds 41 and
+49 took over 20 minutes each. The run was stopped in round 49 at the
+session's end, so it left no database.
 
 Third fix, in the flow: a stage of its own after detailed routing
 (``flow/scripts/route_clean.tcl``, between detailed routing and fill)
@@ -134,8 +135,9 @@ Open
 ----
 
 No detailed route of the rebuilt base has finished. The next steps are
-base_pad's detailed route to its end, ``route_clean.tcl`` on what it
-leaves, then the Vt-swap stage, the final stage and sign-off.
+base_pad's detailed route from its global-routing database to its end
+(about three hours at this rate), ``route_clean.tcl`` on what it leaves,
+then the Vt-swap stage, the final stage and sign-off.
 The context state's clock subtrees, about three BUFx16f for every eight
 flops, are the densest cells of the corner and were left as the tree
 builder makes them; a lighter subtree for those gates (one leaf, or a
