@@ -87,6 +87,11 @@ export MINDANAO_FLOW_SDC = $(PROJECT_DIR)/flow/mindanao_sched_flow.sdc
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_route.tcl
+# Detailed routing stops after 24 rounds; route_clean.tcl reroutes the nets
+# of any marker left. On base_pad (twelve threads) one marker remained from
+# round 22 to round 47 with no round moving it, and rounds 40 and 43 alone
+# took 21 and 18 minutes; the first 24 rounds took 82 minutes.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/pre_final_report.tcl
