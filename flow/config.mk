@@ -89,8 +89,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_route.tcl
 # Detailed routing stops after 24 rounds; route_clean.tcl reroutes the nets
 # of any marker left. On base_pad (twelve threads) one marker remained from
-# round 22 to round 47 with no round moving it, and rounds 40 and 43 alone
-# took 21 and 18 minutes; the first 24 rounds took 82 minutes.
+# round 22 to round 52 with no round moving it, and rounds 43 and 46 alone
+# took 21 and 18 minutes; rounds 0 to 23 took 82 minutes.
 export DETAILED_ROUTE_END_ITERATION = 24
 
 # final report

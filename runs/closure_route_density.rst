@@ -72,7 +72,7 @@ Results
    r4         38325  12271  11313  1828  1018   596  450  355  291  265  233
    r4, rounds 11 to 16: 183 154 124 91 75 75 75 (rounds of 7 to 9 minutes)
    base_pad  36820  10483   9293  1837  1081   654  473  413  300  283  184
-   base_pad, rounds 11 to 15: 111 50 13 10 1, then 1 from round 15 on
+   base_pad, rounds 11 to 22: 111 50 13 10 8 8 8 7 7 7 14 1, then 1 to round 52
 
 Base_route_r4 converged further than signoff_base, but stopped at 75
 violations for three rounds, each slower than the last, and was stopped
@@ -96,12 +96,16 @@ context state spreads west: the densest 20 um windows are 82% at x 20-40,
 y 20-40 and 78% at x 20-40, y 0-20 um, padded.
 
 Base_pad's detailed routing (twelve threads) fell from 654 markers at
-round 5 to 1 at round 15, 62 minutes into the stage; round 5's 654 lay in
+round 5 to 8 at round 15 and 1 at round 22, 81 minutes into the stage
+(an earlier reading of the log put the single marker at round 15, 62
+minutes in, and numbered the later rounds by count; the router skips some
+numbers after round 27, and the rounds here are its own numbers); round
+5's 654 lay in
 the same context state, now at x 10-30, y 0-20 um, where it had spread. The
 one marker left is an M3 spacing between ``u_context_state/_01969_`` and a
 VSS via landing at (18.71, 11.32) um. No later round moved it: it was
-still there after round 48, 2 h 15 min into the stage, and rounds 41 and
-49 took over 20 minutes each. The run was stopped in round 49 at the
+still there after round 52, 2 h 10 min into the stage, and rounds 43 and
+46 took 21 and 18 minutes. The run was stopped in round 53 at the
 session's end, so it left no database.
 
 Third fix, in the flow: a stage of its own after detailed routing

@@ -26,5 +26,5 @@ cts_split_gated_only,ca464bd (clean checkout of 6843917; tree stage rerun),clock
 eco850_trial,f06950b round 1 on the first-pass layout (make eco850 in a scratch build),850 MHz round 1 to GDS,10.2,0,-7.9,,,,60746,flow extraction at 1.1765 ns: 76 endpoints at -46.3 ps before; 57 setup swaps in two rounds and 116 hold swaps; frozen check passes with 173 cells resized and 0 moved or rerouted; about 17 min to GDS on four threads
 signoff_base,8a74e62 (clean checkout started at 6843917; RTL of 2622837),detailed route round 10 (not finished),46.1,0,3.5,0,711,,59155,global route with no overflow; detailed routing stalls at x 30-50 um y 0-20 um where cell density reaches 88%; 2740 hold buffers at the tree; 421 gated leaves split
 base_route_r4,e275208 (signoff_base's placement; tree and routing rerun),detailed route round 17 (stopped),42.9,0,-0.8,0,75,,58514,gated leaves of four sinks or fewer left whole (101 split; 119 buffers); 2663 hold buffers at the tree; detailed routing held 75 markers in x 34-42 y 6-16 um from round 14; stopped after 2 h 20 min on six threads
-base_pad,448f6c7 (synthesis of signoff_base; placement and later rerun),detailed route round 49 of 64 (1 marker; stopped at the session's end),38.6,0,9.8,0,1,,58402,a site of padding each side of every cell; 2404 hold buffers at the tree; 1 marker (M3 spacing to a VSS via landing) from round 15 to round 48; rounds 41 and 49 took over 20 minutes each; detailed routing on twelve threads
+base_pad,448f6c7 (synthesis of signoff_base; placement and later rerun),detailed route round 53 of 64 (1 marker; stopped at the session's end),38.6,0,9.8,0,1,,58402,a site of padding each side of every cell; 2404 hold buffers at the tree; 1 marker (M3 spacing to a VSS via landing) from round 22 to round 52; rounds 43 and 46 took 21 and 18 minutes; detailed routing on twelve threads
 base_comb_trial,448f6c7 with an uncommitted soft-blockage comb over the context-state corner,global route,44.2,0,7.4,0,,,58391,12 stripes of 1.08 um every 4.32 um over x 2-57 y 2-39 um on top of the padding; corner windows 31 and 64% against 54 and 78%; 2248 hold buffers at the tree; not kept

@@ -2,7 +2,7 @@
 #
 # The router can end its 64 rounds with a marker that none of its later
 # rounds moves (on the rebuild of the base: one M3 spacing between a
-# context-state net and a supply via's landing, from round 15 on). Each signal
+# context-state net and a supply via's landing, from round 22 on). Each signal
 # net named in the router's final report loses its wires and is routed
 # again while every other net keeps its own; the stage fails if any marker
 # remains. With a clean report it only copies the database.

@@ -27,9 +27,9 @@ routing: every attempt crowded in the context state's south-west corner (run
 record closure_route_density). Run signoff_base (commit 8a74e62) stalled at
 711 markers; base_route_r4 (commit e275208, fewer split clock leaves) at 75;
 base_pad (commit 448f6c7, a site of padding on each side of every cell)
-reached one marker at round 15, with setup +38.6 ps and hold +9.8 ps on the
+reached one marker at round 22, with setup +38.6 ps and hold +9.8 ps on the
 flow's estimates at global routing and no overflow, and held that marker to
-round 48, where the session's end stopped it. The flow now reroutes the nets
+round 52, where the session's end stopped it. The flow now reroutes the nets
 of any marker that detailed routing leaves, in a stage of its own. Neither
 revision has a sign-off of its own. The figures in the targets table come
 from signoff_first_pass unless a row names another run. The 850 MHz grade's
