@@ -6,7 +6,7 @@ SHELL := /usr/bin/env bash
 
 .PHONY: help
 help:
-	@echo "targets: synth floorplan place cts route final ci-flow early"
+	@echo "targets: synth floorplan place cts route repair swap final ci-flow early"
 
 # ---------------------------------------------------------------------------
 # flow: OpenROAD-flow-scripts to GDS
@@ -49,7 +49,8 @@ CTS_INPUTS = $(FLOW_STAMPS)/place.md5 flow/scripts/wire_rc.tcl flow/scripts/pre_
   flow/scripts/flow_report.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.md5 flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl \
   flow/scripts/route_clean.tcl
-SWAP_INPUTS = $(FLOW_STAMPS)/route.md5 flow/scripts/vt_swap.tcl
+REPAIR_INPUTS = $(FLOW_STAMPS)/route.md5 flow/scripts/eco.tcl flow/scripts/flow_report.tcl
+SWAP_INPUTS = $(FLOW_STAMPS)/repair.md5 flow/scripts/vt_swap.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/swap.md5 flow/scripts/pre_final_report.tcl
 
 .PHONY: FORCE
@@ -73,7 +74,10 @@ $(FLOW_STAMPS)/cts.md5: $(FLOW_RESULTS)/3_place.odb FORCE
 $(FLOW_STAMPS)/route.md5: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call stamp,$@,$(ROUTE_INPUTS),libraries timing routing)
 
-$(FLOW_STAMPS)/swap.md5: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
+$(FLOW_STAMPS)/repair.md5: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
+	$(call stamp,$@,$(REPAIR_INPUTS),libraries timing routing)
+
+$(FLOW_STAMPS)/swap.md5: $(FLOW_RESULTS)/5_3_repair.odb FORCE
 	$(call stamp,$@,$(SWAP_INPUTS),libraries timing routing)
 
 $(FLOW_STAMPS)/final.md5: $(FLOW_RESULTS)/5_route.odb FORCE
@@ -110,10 +114,25 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.md5
 	  RUN_LOG_NAME_STEM=5_2_route_clean
 	$(ORFS) do-5_3_fillcell do-5_route.sdc
 
+# slew, capacitance, setup and hold repair on the routed block's own
+# extraction, the touched nets routed again; a pin that loses its access
+# point (DRT-1231) stops the router, and the stage runs again with its net
+# added, at most three times
+REPAIR_LOG := $(FLOW_WORK)/logs/asap7/mindanao_sched/base/5_3_repair.log
+$(FLOW_RESULTS)/5_3_repair.odb: $(FLOW_STAMPS)/repair.md5
+	rm -f $(FLOW_RESULTS)/5_3_repair_access_nets.txt $@
+	for attempt in 1 2 3; do \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_3_repair \
+	    $(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_3_repair && break; \
+	  grep -q 'pins without access point' $(REPAIR_LOG) || exit 1; \
+	done
+	test -f $@
+
 # setup repair on the routed block's own extraction, by threshold-voltage
 # swaps that keep every cell's footprint and wires
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/swap.md5
-	VT_SWAP_INPUT=5_3_fillcell.odb VT_SWAP_OUTPUT=5_route \
+	VT_SWAP_INPUT=5_3_repair.odb VT_SWAP_OUTPUT=5_route \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap
 
 # metal fill, final database and report, then the GDS
@@ -121,12 +140,13 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.md5
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-.PHONY: synth floorplan place cts route swap final
+.PHONY: synth floorplan place cts route repair swap final
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
+repair: $(FLOW_RESULTS)/5_3_repair.odb
 swap: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 

@@ -1,24 +1,288 @@
-# Timing and electrical ECO on the routed block, routed incrementally
+# Post-route repair of the routed block, routed incrementally
+#
+# The base flow's stage between detailed routing and the Vt swaps
+# (make repair). It reads the routed block's own extraction, repairs slew,
+# capacitance, setup and hold where they miss on it, legalizes only new and
+# resized cells around the locked rest, takes the wires off the nets on
+# those cells and routes them again, and fails if the router leaves a
+# marker. It also renames any inner net that bears a port's name (see
+# below). With nothing to repair it only renames and copies.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] flow_report.tcl]
-load_design 5_3_routed.odb 5_route.sdc
+
+proc setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+set input [setting ECO_INPUT 5_3_fillcell.odb]
+set output [setting ECO_OUTPUT 5_3_repair]
+load_design $input [setting ECO_SDC 5_route.sdc]
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # parasitics of the routed block
-# extract_parasitics re-encodes every dbWire (odb::orderWires) and the result
-# is not geometry-preserving, so the router then sees the whole block as
-# broken. We read the SPEF of the same routing, written by an earlier
-# session (the final stage's 6_final.spef), and never extract here.
-set spef $::env(RESULTS_DIR)/5_3_routed.spef
-if { ![file exists $spef] } {
-  error "eco: $spef missing, copy the final stage's SPEF of 5_3_routed.odb"
+# Extraction runs in a process of its own: in this session it would re-encode
+# every routed wire (odb::orderWires, not geometry-preserving), and the
+# router would then see the whole block as broken (run record on the ECO
+# route mechanism).
+proc extract_in_child { odb spef } {
+  set script $::env(OBJECTS_DIR)/[file rootname [file tail $spef]]_extract.tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >& $::env(LOG_DIR)/[file rootname [file tail $spef]]_extract.log
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+extract_in_child $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/${output}_before.spef
 report_clock_tree
-report_stage_timing "eco before"
+report_stage_timing "repair before"
+report_check_types -max_slew -max_capacitance -violators
+
+# Port registers' clock arrival, by Vt swaps on the clock tree
+# Sign-off wants the registers at ports within 5% of the period of the
+# registers' mean clock arrival (61.0 ps at 820 MHz, 58.8 ps at 850 MHz). On
+# base_pad the tree put the descriptor slot 0's registers 62.3 ps early at
+# the slow corner, under SLVT and LVT top-tree buffers while slot 1's ran
+# through LVT ones. A clock buffer or inverter one Vt slower (SL to L, L to
+# R) delays every register below it, a faster one advances them, and the
+# three flavours share footprint and pins, so no wire changes. Each round
+# takes every port register beyond the bar (4% of the core period, below
+# the 850 MHz bar) and swaps the cell nearest to it on its clock path whose
+# registers all lie on the same side of the mean; hold and setup are
+# repaired after it.
+if { [info commands ::clock_arrival::latencies] eq "" } {
+  source /opt/signoff/sdc.tcl
+}
+set skew_share [setting ECO_PORT_SKEW_PCT 4]
+set skew_clock [setting ECO_PORT_SKEW_CLOCK core_clk]
+set skip_ports [setting ECO_PORT_SKEW_SKIP {*clk* scan_* test_mode}]
+set vt_order {SL L R}
+
+proc is_clock_cell { inst } {
+  return [regexp {^(BUF|INV|HB)[^_]*_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]
+}
+proc is_register { inst } {
+  return [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
+}
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc matches_any { name patterns } {
+  foreach pattern $patterns {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# registers that a data input port reaches, or that reach an output port
+set port_registers [dict create]
+set seen [dict create]
+set front {}
+foreach bterm [$block getBTerms] {
+  if { [matches_any [$bterm getName] $skip_ports] || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  lappend front [list [$bterm getNet] [$bterm getIoType]]
+}
+while { [llength $front] > 0 } {
+  set next {}
+  foreach item $front {
+    lassign $item net direction
+    if { [dict exists $seen [$net getId],$direction] } {
+      continue
+    }
+    dict set seen [$net getId],$direction 1
+    if { $direction eq "INPUT" } {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [is_register $inst] } {
+          if { [[$iterm getMTerm] getName] eq "D" } {
+            dict set port_registers [$inst getName] 1
+          }
+          continue
+        }
+        if { [$inst isBlock] } {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+            lappend next [list [$out getNet] INPUT]
+          }
+        }
+      }
+    } else {
+      set driver [net_driver $net]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { [is_register $inst] } {
+        dict set port_registers [$inst getName] 1
+        continue
+      }
+      if { [$inst isBlock] } {
+        continue
+      }
+      foreach in [$inst getITerms] {
+        if { [$in isInputSignal] && [$in getNet] != "NULL" && ![[$in getNet] isSpecial] } {
+          lappend next [list [$in getNet] OUTPUT]
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+# slow-corner clock arrival of every register by instance name, in ps
+proc register_arrivals { clock } {
+  set arrivals [dict create]
+  set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+  if { ![dict exists $registers $clock] } {
+    error "eco: no registers on $clock"
+  }
+  dict for {pin corners} [dict get $registers $clock] {
+    set late 0.0
+    dict for {corner seconds} $corners {
+      set late [expr { max($late, $seconds * 1e12) }]
+    }
+    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $late
+  }
+  return $arrivals
+}
+
+# registers below a clock cell
+proc clock_sinks { inst } {
+  set sinks {}
+  set front [list $inst]
+  while { [llength $front] > 0 } {
+    set next {}
+    foreach cell $front {
+      foreach out [$cell getITerms] {
+        if { ![$out isOutputSignal] || [$out getNet] == "NULL" } {
+          continue
+        }
+        foreach iterm [[$out getNet] getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set load [$iterm getInst]
+          if { [is_clock_cell $load] || [string match ICG* [[$load getMaster] getName]] } {
+            lappend next $load
+          } elseif { [is_register $load] } {
+            lappend sinks [$load getName]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+# clock cells from a register up to the root, nearest first
+proc clock_path { inst } {
+  set path {}
+  set iterm [$inst findITerm CLK]
+  while { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+    set driver [net_driver [$iterm getNet]]
+    if { $driver == "NULL" } {
+      break
+    }
+    set cell [$driver getInst]
+    lappend path $cell
+    set iterm NULL
+    foreach in [$cell getITerms] {
+      if { [$in isInputSignal] && [[$in getMTerm] getName] in {A CLK} } {
+        set iterm $in
+      }
+    }
+  }
+  return $path
+}
+
+set period_ps [expr { [[sta::find_clock $skew_clock] period] * 1e12 }]
+set bar [expr { $period_ps * $skew_share / 100.0 }]
+set swapped [dict create]
+for { set round 1 } { $round <= 10 } { incr round } {
+  set arrivals [register_arrivals $skew_clock]
+  set mean [expr { [tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] }]
+  set outliers {}
+  set worst 0.0
+  dict for {name late} $arrivals {
+    if { [dict exists $port_registers $name] } {
+      set worst [expr { max($worst, abs($late - $mean)) }]
+      if { abs($late - $mean) > $bar } {
+        lappend outliers $name
+      }
+    }
+  }
+  puts [format "eco: port registers round %d: %d of %d beyond %.1f ps of the mean %.1f ps, worst %.1f ps" \
+    $round [llength $outliers] [dict size $port_registers] $bar $mean $worst]
+  if { [llength $outliers] == 0 } {
+    break
+  }
+  set batch [dict create]
+  foreach name $outliers {
+    set early [expr { [dict get $arrivals $name] < $mean }]
+    foreach cell [clock_path [$block findInst $name]] {
+      if { ![is_clock_cell $cell] } {
+        continue
+      }
+      regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$cell getMaster] getName] -> base vt
+      set index [expr { [lsearch $vt_order $vt] + ($early ? 1 : -1) }]
+      if { $index < 0 || $index >= [llength $vt_order] } {
+        continue
+      }
+      set sinks [clock_sinks $cell]
+      set side_ok 1
+      foreach sink $sinks {
+        if { [dict exists $arrivals $sink] && (([dict get $arrivals $sink] < $mean) != $early) } {
+          set side_ok 0
+          break
+        }
+      }
+      if { !$side_ok } {
+        continue
+      }
+      dict set batch [$cell getName] [list $cell ${base}_ASAP7_75t_[lindex $vt_order $index]]
+      break
+    }
+  }
+  if { [dict size $batch] == 0 } {
+    puts "eco: port registers: no clock cell left to swap"
+    break
+  }
+  dict for {name entry} $batch {
+    lassign $entry cell master
+    puts "eco: clock cell $name [[$cell getMaster] getName] to $master"
+    set sta_inst [sta::find_instance $name]
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if { $sta_inst eq "NULL" || $sta_inst eq "" || $lib_cell eq "" || ![replace_cell $sta_inst $lib_cell] } {
+      error "eco: $name could not be swapped to $master"
+    }
+    dict incr swapped $name
+  }
+}
+puts "eco: [dict size $swapped] clock cells swapped for the port registers' arrival"
 
 # instances as routed
 set before [dict create]
@@ -29,30 +293,18 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# scan_out ports stitched after the flow buffered the ports
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if { ![string match scan_out* [$bterm getName]] } {
-    continue
-  }
-  set net [$bterm getNet]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      set buffered 1
-    }
-  }
-  if { !$buffered } {
-    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name scan_out_buffer_$port_buffers
-    incr port_buffers
-  }
-}
-puts "eco: $port_buffers scan_out ports buffered"
-
 # slew, capacitance, then setup and hold
-repair_design -verbose
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -setup_margin 5 -hold_margin 2 -verbose
+# The margins are small because the parasitics are the routed block's own:
+# on base_pad the flow's extraction and sign-off's read the same worst slew
+# (379.05 ps at the slow corner). Hold keeps 5 ps, twice the gap seen there
+# between the two on a scan input (-2.9 against -4.8 ps at the fast corner).
+set slew_margin [setting ECO_SLEW_MARGIN 5]
+set hold_margin [setting ECO_HOLD_MARGIN 5]
+set setup_margin [setting ECO_SETUP_MARGIN 5]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+# margins in ps, the Liberty unit
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
 # legalize new and resized cells around the locked rest
 set locked {}
@@ -88,9 +340,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets whose pins lost their access point in an earlier run (DRT-1231) go
-# with them. Their names are kept in the variant's results.
-set access_file $::env(RESULTS_DIR)/5_4_eco_access_nets.txt
+# Nets whose pins lost their access point in an earlier attempt (DRT-1231)
+# go with them. Their names are kept in the results folder; make starts the
+# stage without the file and runs it again while the router names such pins.
+set access_file $::env(RESULTS_DIR)/${output}_access_nets.txt
 if { [file exists $access_file] } {
   set stream [open $access_file]
   foreach name [split [string trim [read $stream]] "\n"] {
@@ -112,7 +365,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $destroyed wires taken off"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${output}.rpt
 
 # detailed route
 # Nets that keep their wires are fixed for the router's first three passes,
@@ -121,13 +374,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Routing again in the same session doubles the wires it had already made,
 # so we add that pin's net to the list above and stop, and the ECO is run
 # again from the start.
-set log_file $::env(LOG_DIR)/5_4_eco.log
-if { [info exists ::env(RUN_LOG_NAME_STEM)] } {
-  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-}
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 set log_start [file size $log_file]
-if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-                -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -droute_end_iter 64 \
+if { [dict size $touched] == 0 } {
+  puts "eco: nothing to reroute"
+} elseif { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt \
+                -output_maze $::env(RESULTS_DIR)/${output}_maze.log -droute_end_iter 64 \
                 -drc_report_iter_step 5 -verbose 1 } message] } {
   set stream [open $log_file]
   seek $stream $log_start
@@ -148,15 +400,37 @@ if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   close $stream
   error "eco: pins without access point, run the ECO again"
 }
-set violations [detailed_route_num_drvs]
-puts "eco: detailed route left $violations violations"
-if { $violations > 0 } {
-  error "eco: $violations routing violations, see 5_4_eco_drc.rpt"
+if { [dict size $touched] > 0 } {
+  set violations [detailed_route_num_drvs]
+  puts "eco: detailed route left $violations violations"
+  if { $violations > 0 } {
+    error "eco: $violations routing violations, see ${output}_drc.rpt"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# An inner net may bear a port's name. The netlist writer then writes that
+# net as the port: on base_pad the net that the placement's repair had cut
+# from the last flop of chain 0 kept the name scan_out[0] after the chain
+# was re-stitched to a port buffer of its own, and the written netlist had
+# two drivers on scan_out[0] and a context-state register fed from the port
+# (sign-off's structure and equivalence checks). Such a net is renamed.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if { $net != "NULL" && $net != [$bterm getNet] } {
+    set name [string map {[ _ ] _} [$bterm getName]]inner
+    if { [$block findNet $name] != "NULL" } {
+      error "eco: $name exists, cannot rename the inner net [$net getName]"
+    }
+    puts "eco: inner net [$net getName] renamed $name"
+    $net rename $name
+    incr renamed
+  }
+}
+puts "eco: $renamed inner nets renamed"
+
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
