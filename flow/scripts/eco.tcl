@@ -219,9 +219,33 @@ proc clock_path { inst } {
   return $path
 }
 
+# A swap may not raise any register clock pin's slew above the worst that
+# the tree has before this stage (the typical-corner bar of 60 ps was
+# within 0.6 ps on base_pad).
+proc clock_pin_slew { name } {
+  set inst [sta::find_instance $name]
+  if { $inst eq "NULL" || $inst eq "" } {
+    return 0.0
+  }
+  set pin [$inst find_pin CLK]
+  if { $pin eq "NULL" || $pin eq "" } {
+    return 0.0
+  }
+  return [get_property $pin slew_max]
+}
+set slew_bar 0.0
+foreach pin [sta::all_registers -clock_pins] {
+  if { [[sta::sta_to_db_inst [$pin instance]] isBlock] } {
+    continue
+  }
+  set slew_bar [expr { max($slew_bar, [get_property $pin slew_max]) }]
+}
+puts [format "eco: register clock pins' worst slew %.1f ps before the swaps (SRAMs left out)" $slew_bar]
+
 set period_ps [expr { [[sta::find_clock $skew_clock] period] * 1e12 }]
 set bar [expr { $period_ps * $skew_share / 100.0 }]
 set swapped [dict create]
+set refused [dict create]
 for { set round 1 } { $round <= 10 } { incr round } {
   set arrivals [register_arrivals $skew_clock]
   set mean [expr { [tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] }]
@@ -244,7 +268,7 @@ for { set round 1 } { $round <= 10 } { incr round } {
   foreach name $outliers {
     set early [expr { [dict get $arrivals $name] < $mean }]
     foreach cell [clock_path [$block findInst $name]] {
-      if { ![is_clock_cell $cell] } {
+      if { ![is_clock_cell $cell] || [dict exists $refused [$cell getName]] } {
         continue
       }
       regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$cell getMaster] getName] -> base vt
@@ -263,7 +287,7 @@ for { set round 1 } { $round <= 10 } { incr round } {
       if { !$side_ok } {
         continue
       }
-      dict set batch [$cell getName] [list $cell ${base}_ASAP7_75t_[lindex $vt_order $index]]
+      dict set batch [$cell getName] [list $cell ${base}_ASAP7_75t_[lindex $vt_order $index] [[$cell getMaster] getName]]
       break
     }
   }
@@ -271,15 +295,30 @@ for { set round 1 } { $round <= 10 } { incr round } {
     puts "eco: port registers: no clock cell left to swap"
     break
   }
-  dict for {name entry} $batch {
-    lassign $entry cell master
-    puts "eco: clock cell $name [[$cell getMaster] getName] to $master"
+  proc swap_to { name master } {
     set sta_inst [sta::find_instance $name]
     set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
     if { $sta_inst eq "NULL" || $sta_inst eq "" || $lib_cell eq "" || ![replace_cell $sta_inst $lib_cell] } {
       error "eco: $name could not be swapped to $master"
     }
-    dict incr swapped $name
+  }
+  dict for {name entry} $batch {
+    lassign $entry cell master old
+    puts "eco: clock cell $name $old to $master"
+    swap_to $name $master
+    dict set swapped $name 1
+  }
+  dict for {name entry} $batch {
+    lassign $entry cell master old
+    foreach sink [clock_sinks $cell] {
+      if { [clock_pin_slew $sink] > $slew_bar } {
+        puts [format "eco: clock cell %s back to %s, %s's clock slew %.1f ps" $name $old $sink [clock_pin_slew $sink]]
+        swap_to $name $old
+        dict set refused $name 1
+        dict unset swapped $name
+        break
+      }
+    }
   }
 }
 puts "eco: [dict size $swapped] clock cells swapped for the port registers' arrival"
