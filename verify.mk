@@ -57,3 +57,14 @@ signoff: final
 timing-excerpts:
 	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched --run signoff_base --out runs/timing_base.rst
 	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched_850 --run signoff_850 --out runs/timing_850.rst
+
+# Pictures of both revisions' GDS, routing layers M2 and up (the cell,
+# implant and M1 layers are left out, since at this scale they cover the core)
+PICTURE_HIDE := 1/0 1/251 2/0 3/251 7/0 10/0 11/0 12/0 13/0 16/0 17/0 18/0 19/0 19/251 21/0 88/0 97/0 98/0 100/0 235/0
+.PHONY: layout-pictures
+layout-pictures:
+	mkdir -p build/pictures
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE) --out build/pictures/base.png
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_WORK)/results/asap7/mindanao_sched/eco850/6_final.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE) --out build/pictures/850.png

@@ -115,9 +115,10 @@ routes them again with every other net kept, as in the ECO mechanism of
 record eco_route_mechanism, and fails if any marker remains. It was run on
 two reports of the first-pass database: with no marker it only copies the
 database, and with a marker between supply wires only it stops with an
-error. It has not yet rerouted a real marker. Detailed routing keeps the
-flow's 64 rounds, so that base_pad's running route is the flow's own; a
-bound at 24 rounds was weighed and left out for that reason.
+error. It had not yet rerouted a real marker when this record was written.
+Detailed routing then kept the flow's 64 rounds, so that base_pad's running
+route stayed the flow's own. The next record (base_pad_signoff) bounds it
+at 24 rounds and shows the stage clearing base_pad's marker.
 
 A soft-blockage comb over the corner was also tried to global routing
 (run base_comb_trial, uncommitted: twelve stripes of 1.08 um every
