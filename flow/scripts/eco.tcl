@@ -332,6 +332,97 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Nets over the Liberty slew limit on the routed parasitics, split by load
+# On base_pad one placement-repair net (BUFx6f, 37 loads over 33 x 40 um)
+# reached 379 ps at its far loads against 320 ps. repair_design put one
+# buffer in series (wire14336, BUFx16f) that drove the same 36 loads, and the
+# rerouted net still read 381 ps at sign-off: the slew there comes from the
+# wire, not from the driver. Such a net's loads are sorted along the longer
+# side of their box and cut into groups of at most twelve, and each group
+# gets a buffer of its own at its centre, fed from the old net.
+set split_group [setting ECO_SPLIT_GROUP 12]
+set split_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set split_nets [dict create]
+foreach {line pin_name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set iterm [$block findITerm $pin_name]
+  if { $iterm == "NULL" } {
+    error "eco: pin $pin_name of the slew report not found"
+  }
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net getSigType] eq "CLOCK" || [net_driver $net] == "NULL" } {
+    continue
+  }
+  dict set split_nets [$net getName] $net
+}
+set split_count 0
+dict for {name net} $split_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set groups [expr { int(ceil([llength $loads] / double($split_group))) }]
+  if { $groups < 2 } {
+    set groups 2
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                   ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2 }]
+  set loads [lsort -integer -index $axis $loads]
+  set size [expr { int(ceil([llength $loads] / double($groups))) }]
+  for { set group 0 } { $group < $groups } { incr group } {
+    set members [lrange $loads [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
+    if { [llength $members] == 0 } {
+      continue
+    }
+    set index 0
+    while { [$block findInst "split_${index}"] != "NULL" } {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $split_master "split_${index}"]
+    set new_net [odb::dbNet_create $block "split_net_${index}"]
+    set sx 0
+    set sy 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $new_net
+      incr sx $x
+      incr sy $y
+    }
+    foreach term [$buffer getITerms] {
+      if { [$term isInputSignal] } {
+        $term connect $net
+      } elseif { [$term isOutputSignal] } {
+        $term connect $new_net
+      }
+    }
+    $buffer setLocation [expr { $sx / [llength $members] }] [expr { $sy / [llength $members] }]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+  puts "eco: net $name, [llength $loads] loads, split under $groups buffers"
+}
+# The split nets keep sign-off-like parasitics only for their old shape, so
+# the repairs below leave them alone; they are routed again with the rest.
+set kept_nets {}
+foreach name [concat [dict keys $split_nets] [lmap i [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] split_*] { string map {split_ split_net_} $i }]] {
+  set sta_net [sta::find_net $name]
+  if { $sta_net ne "NULL" && $sta_net ne "" } {
+    lappend kept_nets $sta_net
+  }
+}
+if { [llength $kept_nets] > 0 } {
+  set_dont_touch $kept_nets
+}
+puts "eco: [dict size $split_nets] nets over the slew limit split by load, $split_count buffers"
+
 # slew, capacitance, then setup and hold
 # The margins are small because the parasitics are the routed block's own:
 # on base_pad the flow's extraction and sign-off's read the same worst slew
@@ -344,6 +435,9 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 # margins in ps, the Liberty unit
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+if { [llength $kept_nets] > 0 } {
+  unset_dont_touch $kept_nets
+}
 
 # legalize new and resized cells around the locked rest
 set locked {}
