@@ -148,3 +148,118 @@ Known weaknesses
   renames after routing so that the routed base did not have to be rebuilt.
 - The clock-arrival swaps act on symptoms of the tree builder's uneven
   top tree (SLVT and LVT branches); the tree itself was not rebuilt.
+
+Release run from a clean checkout (signoff_release_base, signoff_release_850)
+----------------------------------------------------------------------------
+
+A fresh clone of commit 7bf84e6 with an empty build folder ran ``make
+signoff``. Its synthesis, placement, tree and global route took 35 minutes,
+and every database up to the fill cells was byte for byte base_pad's
+(``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``, ``route.guide``,
+``5_3_fillcell.odb``, compared by MD5). Its detailed route was held 55
+minutes so that two routers did not run at once (memory), then ran with the
+same counts. When the run reached the Vt-swap stage it was stopped, the
+checkout was brought to commit faa0ff0 (the repair stage) and ``make
+signoff`` was run again in it; the stamps left every stage up to the fill
+cells as it was, and the second call took 79 minutes with the 850 MHz grade.
+
+The repair stage swapped 17 clock buffers, inserted one buffer in series
+on ``u_context_state/net9365`` (``repair_design``) and 15 hold buffers, and
+routed 32 nets again to no marker (196, 48, 16, 6, 6, 0 markers in six
+rounds; 13 min 39 s of detailed routing).
+
+- Base, ``SIGNOFF FAIL``: 27 passed, electrical failed. The netlist, the
+  equivalence, the gate-level runs, port skew (44.3 ps at SS), hold
+  (+3.9 ps at FF) and every other check passed, and so did the own
+  checks. The slew stayed: the series buffer (``wire14336``, BUFx16f) drove
+  35 of its 36 loads over much the same wire, 381.2 ps at
+  ``u_context_state/_13555_/A3``. Setup fell to +8.5 ps in the flow (the
+  worst path ran through that buffer and a 262 ps OA33 stage), and the
+  Vt-swap stage brought it back to +24.0 ps at sign-off.
+- 850 MHz grade on it, ``SIGNOFF FAIL``: 28 passed, electrical failed on the
+  same net (382.1 ps). Round 1 resized 61 cells (0.10%), nothing added or
+  moved; setup +13.0 ps at SS at 1.1765 ns, hold +5.0 ps, port skew
+  53.7 ps against 58.8 ps, frozen check passed, own checks passed.
+
+Second fix and the base's sign-off (signoff_base_pass)
+------------------------------------------------------
+
+The repair stage now splits every net over the slew limit by load before
+``repair_design`` (commit ecdd075): ``u_context_state/net9365``'s 36 loads
+went under three BUFx6f at the centres of three groups. The run used the
+checkout of base_pad (build folders of base_pad_route24, whose stages up to
+the fill cells are the release run's, byte for byte) and ``make signoff``
+at commit ecdd075; only the repair stage and those after it ran.
+
+.. code-block:: text
+
+   eco: net u_context_state/net9365, 36 loads, split under 3 buffers
+   eco: 1 nets over the slew limit split by load, 3 buffers
+   eco: 34 nets touched, 16 wires taken off
+   eco: detailed route left 0 violations
+   vt swap before timing: setup at slow WNS 56.0 ps, TNS 0.0 ps, 0 failing; hold at fast WNS 4.1 ps, TNS 0.0 ps, 0 failing
+   SIGNOFF PASS mindanao_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: The rebuilt base, before and after the repair stage (sign-off's figures)
+   :header-rows: 1
+
+   * - Figure
+     - base_pad_signoff1
+     - signoff_release_base
+     - signoff_base_pass
+   * - setup, ``func`` at SS
+     - +56.0 ps
+     - +24.0 ps
+     - +56.0 ps
+   * - hold, worst mode and corner
+     - -4.8 ps (``shift``, FF)
+     - +3.9 ps (``func``, FF)
+     - +3.9 ps (``func``, FF)
+   * - port skew, ``core_clk`` at SS
+     - 62.3 ps (bar 61.0)
+     - 44.3 ps
+     - 44.3 ps
+   * - register clock-pin slew at TT
+     - 59.5 ps
+     - 59.5 ps
+     - 59.5 ps
+   * - Liberty slew
+     - 20 pins, 379.1 ps
+     - 21 pins, 381.2 ps
+     - passes
+   * - netlist, equivalence, gate-level runs
+     - fail (``scan_out[0]``)
+     - pass
+     - pass
+   * - placed cells
+     - 58,402
+     - 58,418
+     - 58,420
+   * - verdict
+     - FAIL, 21 passed
+     - FAIL, 27 passed
+     - PASS, 28 passed
+
+Also in signoff_base_pass: IR drop 1.44% on ``VDD`` and 1.89% (13.2 mV) on
+``VSS``, power 86.4 mW on the bench workload (69.0 mW of it the SRAMs'),
+wire 596 mm with 836,636 vias, DRC clean, SLVT 15.4%, scan shift through
+all nine chains and the four-state reset run passed. Its ``runs/signoff.csv``
+rows are that run's ``--record``. Its routed block is pictured in
+``signoff_base_pass.png`` (layers M2 to M9) and ``signoff_base_pass_units.png``
+(cells by unit, as in the earlier unit pictures).
+
+.. figure:: signoff_base_pass_units.png
+
+   signoff_base_pass, cells coloured by unit: context state blue (west),
+   CSR bridge purple, admission red, ready queue green, reorder orange,
+   SRAMs dark grey, clock-tree and repair cells grey.
+
+Not done here
+-------------
+
+- No single ``make signoff`` from a clean checkout of commit ecdd075 or
+  later has run: the release run's flow went through two commits, and the
+  passing run reused base_pad's build folders up to the fill cells. Both
+  stand on byte-identical databases up to that point, as the MD5 sums show,
+  but the clean run of the final commit is still to be made (about 3 h 20
+  min on this machine).

@@ -28,3 +28,8 @@ signoff_base,8a74e62 (clean checkout started at 6843917; RTL of 2622837),detaile
 base_route_r4,e275208 (signoff_base's placement; tree and routing rerun),detailed route round 17 (stopped),42.9,0,-0.8,0,75,,58514,gated leaves of four sinks or fewer left whole (101 split; 119 buffers); 2663 hold buffers at the tree; detailed routing held 75 markers in x 34-42 y 6-16 um from round 14; stopped after 2 h 20 min on six threads
 base_pad,448f6c7 (synthesis of signoff_base; placement and later rerun),detailed route round 53 of 64 (1 marker; stopped at the session's end),38.6,0,9.8,0,1,,58402,a site of padding each side of every cell; 2404 hold buffers at the tree; 1 marker (M3 spacing to a VSS via landing) from round 22 to round 52; rounds 43 and 46 took 21 and 18 minutes; detailed routing on twelve threads
 base_comb_trial,448f6c7 with an uncommitted soft-blockage comb over the context-state corner,global route,44.2,0,7.4,0,,,58391,12 stripes of 1.08 um every 4.32 um over x 2-57 y 2-39 um on top of the padding; corner windows 31 and 64% against 54 and 78%; 2248 hold buffers at the tree; not kept
+base_pad_route24,7bf84e6 (base_pad's build through global routing; detailed routing bounded at 24 rounds),reroute stage and Vt swaps,56.0,0,-2.9,0,0,,58402,detailed route 78 min on twelve threads with the same counts as the 64-round run and one marker after round 23; route_clean.tcl rerouted u_context_state/_01969_ to zero markers in 12.8 min; flow figures after the Vt-swap stage (4 cells swapped for hold)
+base_pad_signoff1,7bf84e6 (make signoff on base_pad_route24),sign-off,56.0,0,-4.8,0,0,9048.3,58402,SIGNOFF FAIL 21 passed: second driver on scan_out[0] in the written netlist (structure equiv rtl gatesim and the own scan-shift run); 20 pins at 379 ps on u_context_state/net9365; port skew 62.3 ps against 61.0 at SS; hold -4.8 ps in shift at FF on scan_in[1]; setup clock-pin slew (59.5 ps) and port buffers passed
+signoff_release_base,clean checkout of 7bf84e6 through routing then make signoff at faa0ff0,sign-off,24.0,0,3.9,0,0,9049.7,58418,SIGNOFF FAIL 27 passed and electrical failed: the repair stage's series buffer left u_context_state/net9365's loads at 381.2 ps; port skew 44.3 ps; 17 clock cells swapped 15 hold buffers; own checks pass; first make 35 min to global routing plus detailed routing held 55 min for memory; second make 79 min with the 850 grade
+signoff_release_850,faa0ff0 (make signoff: eco850 round 1 on signoff_release_base),sign-off at 1.1765 ns,13.0,0,5.0,0,0,,58418,SIGNOFF FAIL 28 passed and electrical failed (the base's net at 382.1 ps); 61 cells resized (0.10%) nothing added or moved; frozen check passes; port skew 53.7 ps against 58.8; SLVT 15.4%; own checks pass
+signoff_base_pass,ecdd075 (make signoff in base_pad's checkout; stages to the fill cells byte-identical to signoff_release_base),sign-off,56.0,0,3.9,0,0,9049.8,58420,SIGNOFF PASS 28 passed: repair stage split u_context_state/net9365 under 3 buffers; port skew 44.3 ps; clock-pin slew 59.5 ps at TT; IR drop 1.89%; power 86.4 mW; SLVT 15.4%; own checks pass; 0 failing endpoints at 1.1765 ns (make histogram-850)

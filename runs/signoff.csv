@@ -5,16 +5,16 @@ mindanao_sched,bench_fairness_wait_cycles,14
 mindanao_sched,bench_issue_rate_pct,100
 mindanao_sched,bench_mixed_chain_gap_cycles,5
 mindanao_sched,bench_stride64_accept_rate_pct,100
-mindanao_sched,cell_area_um2,9156.08
-mindanao_sched,core_area_um2,21555.1
-mindanao_sched,die_area_um2,23188
+mindanao_sched,cell_area_um2,9049.82
+mindanao_sched,core_area_um2,21524.3
+mindanao_sched,die_area_um2,23155.4
 mindanao_sched,excepted_endpoints,596
 mindanao_sched,exceptions,29
-mindanao_sched,hold_slack_ns,-0.008526
+mindanao_sched,hold_slack_ns,0.003879
 mindanao_sched,max_delays_ns,11.2195
 mindanao_sched,period_ns,1.2195
-mindanao_sched,power_mw,85.5335
-mindanao_sched,setup_slack_ns,-0.003269
-mindanao_sched,synth_cells,53100
+mindanao_sched,power_mw,86.3625
+mindanao_sched,setup_slack_ns,0.056008
+mindanao_sched,synth_cells,52864
 mindanao_sched,timed_endpoints,42834
-mindanao_sched,wire_length_um,534491
+mindanao_sched,wire_length_um,596050
