@@ -9,32 +9,28 @@ arrival order. It is a flat ASAP7 block with 12 two-port SRAM macros, built
 for an 820 MHz core clock and a 250 MHz AHB-Lite control port, with an
 850 MHz speed grade made by timing ECO on the routed base.
 
-![routed block, coloured by unit](runs/first_route_units.png)
+![routed block, coloured by unit](runs/signoff_base_pass_units.png)
 
-The routed block of the first full pass (run first_route): CSR bridge
-(purple) at the west edge, per-context state (blue), admission (red) around
-the index-table SRAMs, ready queue (green), reorder (orange) toward the east
-pins, SRAMs in dark grey, clock tree and repair buffers in grey. The empty
-strips west of each SRAM keep its pin edge free for routing.
+The signed-off base (run signoff_base_pass): per-context state (blue) at the
+west edge with the CSR bridge (purple), admission (red) around the
+index-table SRAMs, ready queue (green), reorder (orange) toward the east
+pins, SRAMs in dark grey, clock tree and repair buffers in grey. The grey
+oval in the south-west is the context state's gated clock subtrees.
 
-**Status: not signed off.** The last whole sign-off run, signoff_first_pass
-(layout of commit 60ab79c), ended `SIGNOFF OPEN` with five small misses,
-which `signoff/pending` still lists. Each of their causes has a fix in the
-flow (run records closure_setup, closure_hold, closure_clock,
-closure_electrical and closure_sram_clock). The base was rebuilt with them
-on the RTL of commit 2622837, and no rebuild has yet finished detailed
-routing: every attempt crowded in the context state's south-west corner (run
-record closure_route_density). Run signoff_base (commit 8a74e62) stalled at
-711 markers; base_route_r4 (commit e275208, fewer split clock leaves) at 75;
-base_pad (commit 448f6c7, a site of padding on each side of every cell)
-reached one marker at round 22, with setup +38.6 ps and hold +9.8 ps on the
-flow's estimates at global routing and no overflow, and held that marker to
-round 52, where the session's end stopped it. The flow now reroutes the nets
-of any marker that detailed routing leaves, in a stage of its own. Neither
-revision has a sign-off of its own. The figures in the targets table come
-from signoff_first_pass unless a row names another run. The 850 MHz grade's
-constraints, sign-off configuration and first ECO round (Vt swaps) are built
-and were tried on the first-pass layout.
+**Status: the 820 MHz base is signed off** (`SIGNOFF PASS`, run
+signoff_base_pass: `make signoff` at commit ecdd075 on the build folders of
+base_pad, whose databases up to the fill cells are byte for byte those of a
+clean-checkout run; run record base_pad_signoff). The project's own checks
+pass on it. The rebuilt base closed every miss of the first pass: detailed
+routing is bounded at 24 rounds and a reroute stage clears what is left; a
+post-route repair stage (`make repair`) then balances the port registers'
+clock arrival by Vt swaps on the clock tree, splits nets over the slew
+limit by load, repairs hold, reroutes the touched nets and renames an inner
+net that bore a port's name. The 850 MHz grade: see the targets table and
+`signoff/pending`. A single `make signoff` from a clean checkout of this
+commit has not been run end to end: the release run's flow went through two
+commits (run signoff_release_base). The figures in the targets table come
+from signoff_base_pass unless a row names another run.
 
 ## RTL freeze
 
@@ -53,25 +49,25 @@ review or a failing test, and coverage stays in CI.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| descriptors accepted, no shared indices | at least 99.9% of cycles | 100% | signoff_first_pass (bench `test=workload`) |
-| issues, no shared indices | at least 99.9% of cycles | 100% | signoff_first_pass (bench `test=workload`) |
-| chain gap, write-back to next issue of the index | at most 7 cycles | 5 | signoff_first_pass (bench `test=chain`, and 5 under full-rate traffic in `test=ordering`) |
-| chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles | signoff_first_pass (bench `test=ordering`) |
-| line and branch coverage | at least 90% | 99.8% and 99.1% | mutant_91_and_assertions (RTL of 2622837) |
-| mutants caught | 85% of 30, 70% of 20 control | 100% and 90%; survivors 91 and 97 proved equivalent outside sign-off | mutant_91_and_assertions, `make mutant-proofs` |
-| core clock setup, 820 MHz | SS 0.63 V 100 C, 5% OCV | WNS -3.3 ps, one endpoint (open); +38.6 ps at global routing in base_pad (flow estimate) | signoff_first_pass |
-| hold | met at SS, TT and FF | -8.5 ps at FF, 25 endpoints; -2.7 ps at TT, one (open); +9.8 ps at global routing in base_pad (flow estimate) | signoff_first_pass |
-| register clock-pin slew | at most 60 ps at TT | 77.7 ps, 37 of 9,975 pins over (open) | signoff_first_pass |
-| Liberty slew limits | every pin | 85 clock-gate SE pins on `test_mode` at 374 ps against 320 ps (open) | signoff_first_pass |
-| port registers near the mean clock arrival | within 5% of the period | 53.3 ps, passes at 820 MHz (61.0 ps bar) and at 850 MHz (58.8 ps bar) | signoff_first_pass |
-| 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | the first-pass base misses by 46.3 ps on 76 endpoints (272 cells on their paths); round 1 (57 setup swaps, 116 hold swaps, 173 cells resized, nothing moved or rerouted) closed setup at +10.2 ps in the flow on that layout; not signed off | histogram_850, vt_swap_stage, eco850_trial |
-| SLVT share | at most 35% (base aims at 30%) | 15.4% at global routing | base_pad (global route) |
-| starting utilization | 52% | 52.1% at the floorplan; 57.8% as sign-off counts the final core | placement_depth32, signoff_first_pass |
-| outline | at most 23,190 um2, 4:1 | 306.29 x 75.60 um, 23,155 um2, 4.05:1 | signoff_base (floorplan) |
-| static IR drop | at most 3% per rail (base aims at 2.8%) | 1.92% (13.4 mV) | signoff_first_pass |
-| power | none set | 85.5 mW on the bench workload, 68.9 mW of it the SRAMs' stated figure | signoff_first_pass |
-| DRC, routing, LVS | clean | clean (LVS traces metal to pins only, the kit has no LVS deck) | signoff_first_pass |
-| instances | planned about 50,000, ceiling 100,000 | 52,876 synthesized, 58,402 at global routing | base_pad (global route) |
+| descriptors accepted, no shared indices | at least 99.9% of cycles | 100% | signoff_base_pass (bench `test=workload`) |
+| issues, no shared indices | at least 99.9% of cycles | 100% | signoff_base_pass (bench `test=workload`) |
+| chain gap, write-back to next issue of the index | at most 7 cycles | 5 | signoff_base_pass (bench `test=chain`, and 5 under full-rate traffic in `test=ordering`) |
+| chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles | signoff_base_pass (bench `test=ordering`) |
+| line and branch coverage | at least 90% | 99.8% and 99.1% | signoff_base_pass |
+| mutants caught | 85% of 30, 70% of 20 control | 100% and 90%; survivors 91 and 97 proved equivalent outside sign-off | signoff_base_pass, `make mutant-proofs` (mutant_91_and_assertions) |
+| core clock setup, 820 MHz | SS 0.63 V 100 C, 5% OCV | +56.0 ps (`func`, SS) | signoff_base_pass |
+| hold | met at SS, TT and FF | +3.9 ps (`func`, FF); +5.0 ps in `shift` at FF | signoff_base_pass |
+| register clock-pin slew | at most 60 ps at TT | 59.5 ps | signoff_base_pass |
+| Liberty slew limits | every pin | met | signoff_base_pass |
+| port registers near the mean clock arrival | within 5% of the period | 44.3 ps at SS (61.0 ps bar at 820 MHz, 58.8 ps at 850 MHz) | signoff_base_pass |
+| 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | the base fails no endpoint at 1.1765 ns (`make histogram-850`); on the release base, round 1 resized 61 cells (0.10%), setup +13.0 ps, hold +5.0 ps, and only the base's one slew miss failed | signoff_base_pass, signoff_release_850 |
+| SLVT share | at most 35% (base aims at 30%) | 15.4% | signoff_base_pass |
+| starting utilization | 52% | 52.1% at the floorplan; 57.4% as sign-off counts the final core | signoff_base_pass |
+| outline | at most 23,190 um2, 4:1 | 306.29 x 75.60 um, 23,155 um2, 4.05:1 | signoff_base_pass |
+| static IR drop | at most 3% per rail (base aims at 2.8%) | 1.89% (13.2 mV) on `VSS`, 1.44% on `VDD` | signoff_base_pass |
+| power | none set | 86.4 mW on the bench workload, 69.0 mW of it the SRAMs' stated figure | signoff_base_pass |
+| DRC, routing, LVS | clean | clean (LVS traces metal to pins only, the kit has no LVS deck) | signoff_base_pass |
+| instances | planned about 50,000, ceiling 100,000 | 52,864 synthesized, 58,420 placed | signoff_base_pass |
 | ready-queue depth | 32 to 64 | 32 | first_synthesis |
 
 ## What is closed and what is open
@@ -90,56 +86,64 @@ Closed:
   survivor, within the control bar.
 - Constraints for `func` and `shift` at 820 MHz, and for `func` at
   850 MHz; sign-off configurations of both revisions, the 850 MHz one with
-  its `[frozen]` table and goals (frozen check passed on a trial ECO of the
-  first-pass layout: 173 cells resized, nothing moved, M8 and M9 unchanged).
-  Its touched-cell goal divides by the frozen base's placed cells, taken
-  from the run's own figures (placed cells less added, plus removed): 0.28%
-  on that trial.
+  its `[frozen]` table and goals (touched cells divided by the frozen
+  base's placed cells, from the run's own figures).
+- The 820 MHz base: `SIGNOFF PASS` in run signoff_base_pass (commit
+  ecdd075), with the own checks (scan shift through all nine chains,
+  four-state reset run, SLVT share 15.4%, utilization) passing on it. Each
+  miss of the first pass was fixed at its cause in the flow (run records
+  closure_setup, closure_hold, closure_clock, closure_electrical,
+  closure_sram_clock, closure_route_density, base_pad_signoff).
 - The flow's parasitic estimates correlated with sign-off's extraction
-  (run rc_correlation: the worst hundred setup paths read 45 ps optimistic,
-  now 1 ps pessimistic on average).
-- Scan chains re-stitched along the clock tree after it is built, with
-  their members, lengths and synchronizer pairs kept; hold buffers at the
-  tree fell from 4,923 to 1,916 on the same RTL (run closure_hold).
-- Wide gated clock leaves split, each `scan_out` buffered, slew and hold
-  margins set from the measured gaps, and a post-route stage that repairs
-  setup and hold by Vt swaps on the routed block's own extraction without
-  moving a cell or a wire (run vt_swap_stage).
-- The ECO detailed route's million violations explained: extraction in the
-  same session rewrites every routed wire (run eco_route_mechanism).
+  (run rc_correlation).
+- Scan chains re-stitched along the clock tree after it is built; hold
+  buffers at the tree fell from 4,923 to 1,916 on the same RTL (run
+  closure_hold), 2,404 in the signed-off base.
+- Detailed routing bounded at 24 rounds, with a reroute stage
+  (`route_clean.tcl`) that cleared base_pad's last marker in 13 minutes.
+- The post-route repair stage (`make repair`): port registers' clock
+  arrival balanced by Vt swaps on the clock tree, nets over the slew limit
+  split by load, setup and hold repair, touched nets rerouted incrementally
+  to zero markers (run record base_pad_signoff), then the Vt-swap stage.
+- The ECO route mechanism: extraction runs in a child process, and the
+  router reroutes only the nets that lost their wires (run records
+  eco_route_mechanism, base_pad_signoff).
+- The 850 MHz slack histogram of the routed base (run record
+  histogram_850): no endpoint fails at 1.1765 ns on signoff_base_pass.
 - Hand-off views of both revisions by `make handoff`, checked by reading
   the models back (run handoff_views, on the first-pass layout).
-- The project's own checks (scan shift simulation through every chain,
-  four-state reset simulation, SLVT share, utilization), each seen to fail
-  on a bad input, run under `make signoff` on both databases.
+- The project's own checks, each seen to fail on a bad input, run under
+  `make signoff` on both databases.
 
 Open:
 
-- Neither revision is signed off. No rebuild of the base has finished
-  detailed routing (run record closure_route_density): the context state's
-  corner, where each entry's eight flops get a root and two BUFx16f leaves
-  of clock tree, crowds M2 pin access. With padding, base_pad came down to
-  one marker (an M3 spacing to a VSS via landing) that later rounds did
-  not move; the reroute stage (`route_clean.tcl`) that should clear it
-  has not run on a real marker yet. The misses of
-  signoff_first_pass therefore stand in `signoff/pending`: setup -3.3 ps,
-  hold -8.5 ps, clock-pin slew 77.7 ps, `test_mode` slew 374 ps, four
-  unbuffered `scan_out` ports.
-- The 850 MHz grade has no sign-off run; its rounds, sign-off and own
-  checks are in `make signoff` after the base's.
-- The ECO detailed route with new cells fell from 713 to 8 violations in six
-  rounds and was stopped for memory; no ECO that adds cells has reached
-  zero violations yet. The 850 MHz round 1 needs no routing.
+- One `make signoff` from a clean checkout of the final commit, end to end,
+  has not been run. The release run (signoff_release_base) started from a
+  clean checkout of commit 7bf84e6 and was moved to commit faa0ff0 before
+  its repair stage; the passing run reused base_pad's build folders, whose
+  databases up to the fill cells equal the release run's byte for byte.
+- The 850 MHz grade: see its row in the targets table and
+  `signoff/pending`.
 - `make handoff` has built only the first-pass base's views.
-- The SRAM clock buffers now stand beside their leaf drivers, and the
-  worst SRAM clock-pin slew reads 153 ps at global routing (the sign-off
-  slew bar covers register clock pins only); the operand SRAMs are clocked
-  about 100 ps after the registers' mean (run closure_sram_clock).
+- The name clash behind the second driver on `scan_out[0]` arises in the
+  tree stage's re-stitch (`scan_restitch.tcl`); it is renamed after routing,
+  not where it arises.
+- The port registers' early arrival comes from the tree builder's uneven
+  top tree (SLVT and LVT branches); the repair stage corrects it by Vt
+  swaps rather than by rebuilding the tree. Register clock-pin slew at TT
+  is 59.5 ps against the 60 ps bar.
+- Hold in `func` at FF holds +3.9 ps, on a descriptor input
+  (`desc_data[125]` to slot 1's register).
+- The SRAM clock buffers stand beside their leaf drivers, and the operand
+  SRAMs are clocked up to 55 ps after the registers' mean at the slow
+  corner (513 against 458 ps in the repair stage's report of
+  signoff_base_pass; run record closure_sram_clock; the sign-off slew bar
+  covers register clock pins only).
 - The reorder unit's spread west of its region was left, since the
   corrected estimates account for the setup gap.
 - The context state's gated clock subtrees (about three BUFx16f for every
-  eight flops) were left as the tree builder makes them; a lighter subtree
-  for those gates has not been tried.
+  eight flops) were left as the tree builder makes them; they make the
+  south-west corner the densest of the block.
 
 ## Notes
 
@@ -184,12 +188,13 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 | `make bench`, `make coverage`, `make mutants` | the testbench, coverage and mutants through `signoff` |
 | `make mutant-proofs` | the equivalence proofs of the surviving control mutants 91 and 97, and of the environment that 91's proof assumes (outside CI, about ten minutes) |
 | `make model` | the Rumur protocol models and their planted faults (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make final` | the base flow by stage; `route` is global routing, detailed routing on twelve threads (`FLOW_ROUTE_CORES`; the other stages on six, `FLOW_CORES`), the reroute of any marker left, and fill; `swap` is the Vt-swap repair on the routed block's own extraction; each stage reruns when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make swap`, `make final` | the base flow by stage; `route` is global routing, detailed routing of at most 24 rounds on twelve threads (`FLOW_ROUTE_CORES`; the other stages on six, `FLOW_CORES`), the reroute of any marker left, and fill; `repair` is the post-route repair on the routed block's own extraction (port registers' clock arrival, slew by load split, setup and hold, touched nets rerouted); `swap` is the Vt-swap repair; each stage reruns when the content of its inputs changes |
 | `make eco850` | the 850 MHz rounds on the routed base (round 1: Vt swaps), then fill, final report and GDS, in flow variant `eco850` |
 | `make histogram-850` | the endpoints and cells of the routed base that fail at 1.1765 ns, by unit and path group |
 | `make signoff` | the base from a clean checkout to GDS, the whole `signoff run` and the project's own checks, then the 850 MHz rounds, their `signoff run` and the own checks on that database |
 | `make own-checks`, `make own-checks-850` | scan shift simulation, four-state reset simulation, SLVT share and utilization on either database |
 | `make timing-excerpts` | the timing excerpts of both sign-off runs in `runs/` |
+| `make layout-pictures` | pictures of both revisions' GDS (layers M2 to M9) in `build/pictures` |
 | `make handoff`, `make handoff-base`, `make handoff-850` | the hand-off views of both revisions, or of one, in `build/handoff/<revision>`: GDS, abstract LEF, Liberty models at SS and FF (without port driving cells or derates), netlists with and without physical cells, sign-off SPEF at SS, TT and FF, the SDC of both modes and the chain description; never starts the flow or sign-off, and fails on a missing input (run handoff_views) |
 | `make handoff-check-selftest` | the Liberty read-back check on the base's models with slow and fast swapped, which must fail |
 
