@@ -155,3 +155,29 @@ What this does not cover
   With the flow's own SPEF (escaped names) the target failed as it should.
 - No 850 MHz database exists yet, so the whole ``signoff run`` of the
   850 MHz configuration has not been made.
+
+The signed-off base (signoff_base_pass)
+---------------------------------------
+
+The same target on the rebuilt base before it was frozen: the database and
+sign-off run of signoff_base_pass (commit ecdd075), two threads:
+
+.. code-block:: text
+
+   make histogram-850      (in that run's checkout)
+   histogram: core_clk period 1176.5 ps, bins of 5.0 ps
+   failing endpoints 0, WNS 0.0 ps, TNS 0.0 ps
+   instances 58432 (standard cells 58420, macros 12), taps and fill 105382 not counted
+   standard cells by Vt: R 30102, L 19299, SL 9019; SLVT share 15.4%
+   cells on failing paths as a share of the instances 0.00% (0 of 58432)
+
+No endpoint of the frozen base fails setup in ``func`` at SS at 1.1765 ns
+(the script prints 0.0 for the worst slack when nothing fails; the base's
+worst at 1.2195 ns is +56.0 ps, so about +13 ps is left at 1.1765 ns, and
+the flow's own extraction read +13.0 ps). The causes were the corrected
+estimates, the Vt-swap stage and the post-route repair (run records
+rc_correlation, vt_swap_stage, base_pad_signoff). So the plan of rounds is:
+round 1 alone, Vt swaps for any setup endpoint under the 10 ps margin and
+slower Vt for hold at the grade's constraints; no sizing, buffering or
+moves. The SLVT share stays at 15.4%, far under the 35% cap, and no base
+margin had to be raised by SLVT.
