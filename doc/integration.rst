@@ -16,8 +16,8 @@ macros, power grid, netlist function and scan chains, so either can be
 dropped into the same place in the floorplan. The 850 MHz grade is made by a
 timing ECO on the routed 820 MHz base. Its first round only swaps cells to a
 faster threshold voltage, which keeps every footprint and wire, and the ECO
-may touch at most 5% of the base's placed cells (60,734 in run
-signoff_first_pass; the goal takes the frozen base's count from the run's
+may touch at most 5% of the base's placed cells (58,420 in run
+signoff_base_pass; the goal takes the frozen base's count from the run's
 own figures).
 
 .. list-table::
@@ -42,8 +42,8 @@ own figures).
      - ``make eco850``
      - ``signoff/mindanao_sched_850.toml``
 
-``make final`` runs the base flow through routing, the Vt-swap stage on the
-routed block, metal fill and GDS. ``make eco850`` starts from the base's
+``make final`` runs the base flow through routing, the post-route repair
+stage and the Vt-swap stage on the routed block, metal fill and GDS. ``make eco850`` starts from the base's
 routed database after that stage (``5_route.odb``), runs the 850 MHz round
 (``eco/round1_vt_swap.tcl``) in the ``eco850`` variant, and then fill and
 GDS. ``make signoff`` does both and runs sign-off on each revision, into
@@ -57,13 +57,10 @@ the grade with the base's final database and keeps ports, logic, pins, pin
 order, outline and the M8 and M9 layers, and a goal holds the cells added,
 removed, resized and moved within 5%.
 
-The die is 306.72 x 75.60 um (run signoff_first_pass). Unless a figure
-names another run, it comes from run signoff_first_pass, the whole sign-off
-of the first-pass base layout (flow files of commit 60ab79c). The runs of the delivered
-databases are the rebuilt base's sign-off and the 850 MHz sign-off on it,
-and neither has run yet, since no rebuild of the base has finished detailed
-routing (run record closure_route_density); so no figure of the 850 MHz
-grade is given here.
+The die is 306.29 x 75.60 um (run signoff_base_pass). Unless a figure
+names another run, it comes from run signoff_base_pass, the sign-off of the
+rebuilt base (commit ecdd075), which ended ``SIGNOFF PASS``. Figures of the
+850 MHz grade name their run.
 
 Neighbours
 ----------
@@ -134,11 +131,13 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The block has its own clock trees, so the chip sees a fixed latency from
-each clock port to the registers. The table gives the arrival of the rising
-edge at the register clock pins (9,892 on ``core_clk``, 83 on ``hclk``) in
-run signoff_first_pass. The spread is the latest arrival less the earliest.
-The last column is the furthest any register that meets a port lies from
-the mean, which sign-off limits to 5% of the period.
+each clock port to the registers. The table gives the mean arrival of the
+rising edge at the register clock pins (9,892 on ``core_clk``, 83 on
+``hclk``) and the furthest that any register at a port lies from that mean,
+which sign-off limits to 5% of the period, in run signoff_base_pass. The
+arrivals on ``core_clk`` spread over 163.6 ps at SS (sign-off's clock skew
+figure); at the slow corner the flow's report read 395 to 559 ps before the
+repair stage moved the early port registers later.
 
 .. list-table::
    :header-rows: 1
@@ -146,56 +145,36 @@ the mean, which sign-off limits to 5% of the period.
    * - Clock
      - Corner
      - Mean (ps)
-     - Earliest (ps)
-     - Latest (ps)
-     - Spread (ps)
      - Port registers from the mean (ps)
    * - ``core_clk``
      - SS
-     - 445.2
-     - 391.8
-     - 507.7
-     - 115.9
-     - 53.3
+     - 458.0
+     - 44.3
    * - ``core_clk``
      - TT
-     - 334.2
-     - 296.4
-     - 378.7
-     - 82.2
-     - 37.7
+     - 343.0
+     - 35.7
    * - ``core_clk``
      - FF
-     - 273.4
-     - 244.9
-     - 308.4
-     - 63.6
-     - 28.5
+     - 279.9
+     - 30.2
    * - ``hclk``
      - SS
-     - 166.4
-     - 165.9
-     - 167.0
+     - 167.6
      - 1.1
-     - 0.6
    * - ``hclk``
      - TT
-     - 118.2
-     - 115.8
-     - 120.3
-     - 4.5
-     - 2.4
+     - 118.9
+     - 1.9
    * - ``hclk``
      - FF
-     - 92.0
-     - 88.8
-     - 94.8
-     - 5.9
-     - 3.2
+     - 92.5
+     - 2.6
 
 The same run gives identical arrivals in the shift mode. The 850 MHz round
-leaves the Vt of every cell on the clock network as it is, but the grade's
-own figures will come only from run signoff_850.
+leaves the Vt of every cell on the clock network as it is, so the grade's
+arrivals are the base's: run signoff_850 reads the same means and 44.3 ps
+for the port registers at SS, against that grade's 58.8 ps bar.
 
 Port budgets
 ------------
@@ -203,8 +182,8 @@ Port budgets
 Every budget counts from the mean clock arrival at the block's registers.
 In the constraints the port delays are set against the clock pin of the
 register whose arrival lies nearest that mean at all three corners
-(``u_issue/selected_context[1]`` on ``core_clk`` and ``u_csr/held_data[31]``
-on ``hclk`` in run signoff_first_pass). A top-level run that times the
+(``u_context_state/g_context[178].stored_set[3]`` on ``core_clk`` and ``u_csr/held_data[11]``
+on ``hclk`` in run signoff_base_pass). A top-level run that times the
 block's ports should use the same reference, or the mean latency from the
 table above.
 
@@ -344,8 +323,8 @@ an inverting output, so the chains invert at every stage. The flow writes
 the chain description, with each flop's position and inversion, to
 ``scan_chains.txt`` in the base's results folder, and ``make handoff`` copies
 it into each revision's views as ``mindanao_sched_scan_chains.txt``. The
-850 MHz round keeps the chains, so the base's file serves both revisions. The lengths below are those of the first-pass layout (run
-first_route).
+850 MHz round keeps the chains, so the base's file serves both revisions. The lengths below are those of the signed-off base (run
+signoff_base_pass), the same as the first pass's.
 
 .. list-table::
    :header-rows: 1
@@ -412,29 +391,29 @@ mode's.
    :header-rows: 1
 
    * - Figure
-     - Base (run signoff_first_pass)
-     - 850 MHz grade
+     - Base (run signoff_base_pass)
+     - 850 MHz grade (run signoff_850)
    * - total power, workload at TT
-     - 85.5 mW
-     - not yet run (signoff_850)
+     - 86.4 mW
+     - 89.0 mW
    * - of it the 12 SRAMs
-     - 68.9 mW
-     - not yet run
+     - 69.0 mW
+     - 71.0 mW
    * - of it the clock network
-     - 6.3 mW
-     - not yet run
+     - 6.8 mW
+     - 7.0 mW
    * - of it leakage
      - 1.7 mW
-     - not yet run
+     - 1.7 mW
    * - static drop, ``VDD``
-     - 1.46% (10.2 mV), worst at way 2 of the index table
-     - not yet run
+     - 1.44% (10.1 mV), worst at an output buffer at the east edge
+     - 1.49% (10.4 mV), same point
    * - static drop, ``VSS``
-     - 1.92% (13.4 mV), worst at bank 1 of the result store
-     - not yet run
+     - 1.89% (13.2 mV), worst at bank 1 of the result store
+     - 1.94% (13.6 mV), same point
 
-Both worst points lie on SRAMs, the ``VDD`` one at (115.6, 59.3) um and the
-``VSS`` one at (300.1, 18.7) um.
+In the base the ``VDD`` point lies at (303.7, 60.2) um and the ``VSS`` one
+at (299.7, 18.7) um.
 
 Estimates
 ---------
@@ -448,8 +427,8 @@ be treated with margin:
   are not affected.
 - Power counts each SRAM at what its typical Liberty tables give for the
   workload plus the 1.2 mW that the sign-off configuration states for it.
-  In run signoff_first_pass that is 54.5 mW from Liberty and 14.4 mW
-  stated, together 68.9 mW. The activity comes from a simulation without
+  In run signoff_base_pass that is 54.6 mW from Liberty and 14.4 mW
+  stated, together 69.0 mW. The activity comes from a simulation without
   cell delays, so glitch power is left out.
 - The static drop is computed from that power, so it is an estimate too.
 
@@ -490,6 +469,6 @@ The top must take three things into account when it uses these views:
   helper (``at_mean_arrival``). A top-level flow without it can write the
   budgets above as numbers against the reference registers named there.
 
-Views so far exist only for the first-pass base (run handoff_views). No
-views of the 850 MHz grade have been made, and the models have not yet been
+The views of both revisions were built from runs signoff_base_pass and
+signoff_850 (run record handoff_views). The models have not yet been
 compared with sign-off's own timing of the block or used in a top-level run.

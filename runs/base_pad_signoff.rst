@@ -263,3 +263,24 @@ Not done here
   stand on byte-identical databases up to that point, as the MD5 sums show,
   but the clean run of the final commit is still to be made (about 3 h 20
   min on this machine).
+
+The 850 MHz grade on the signed-off base (signoff_850)
+------------------------------------------------------
+
+The same ``make signoff`` then ran round 1 (``eco/round1_vt_swap.tcl``) on
+signoff_base_pass's routed database and signed the grade off:
+
+.. code-block:: text
+
+   vt swap before timing: setup at slow WNS 13.0 ps, TNS 0.0 ps, 0 failing; hold at fast WNS -6.3 ps, TNS -118.4 ps, 45 failing
+   vt swap: 55 instances swapped, 0 added, 0 moved, 0 changed footprint, 0 nets added
+   SIGNOFF PASS mindanao_sched_850: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The flow's hold view at the grade's constraints stayed at -5.0 ps on 28
+endpoints after the round (no slower cell left); sign-off read hold
++5.0 ps at FF, so the flow's view is pessimistic there and was not chased
+further. Sign-off: setup +13.0 ps (``func``, SS), 55 cells resized
+(0.09% of the base's 58,420), frozen check passed on ports, logic, pins, pin
+order, outline, M8 and M9, port skew 44.3 ps against 58.8 ps, IR drop
+1.94%, 89.0 mW, SLVT 15.4%; own checks passed. The whole ``make signoff``
+call took 71 min 45 s. Picture: ``signoff_850.png``.

@@ -241,3 +241,29 @@ What is open
   numbers.
 - The abstract and netlists were only checked for counts and sizes, not read
   into a top-level flow.
+
+The signed-off base (signoff_base_pass)
+---------------------------------------
+
+``make handoff-base`` on the database and sign-off run of
+signoff_base_pass (commit ecdd075) took 2 min 37 s and wrote every view
+above. Its read-back check of the two models:
+
+.. code-block:: text
+
+   arc                                  edge       slow       fast
+   desc_valid setup                     rise    -305.60    -202.24
+   desc_valid hold                      rise     353.10     223.27
+   core_clk to issue_valid              rise     887.77     545.49
+   handoff-check: core_clk to issue_valid (rise) fast/slow 0.614
+   handoff-check: PASS the fast model is faster than the slow one on both arcs
+
+Each corner's model is written by an OpenROAD session of its own with only
+that corner's Liberty loaded, so the fast view cannot take the slow
+corner's delays. The views are built, not committed.
+
+``make handoff-850`` on the database and sign-off run of signoff_850 wrote
+the same set of views for the grade (``mindanao_sched_func_850.sdc`` in
+place of the base's functional SDC), and its read-back check passed too
+(``handoff-check: PASS the fast model is faster than the slow one on both
+arcs``).

@@ -18,3 +18,23 @@ mindanao_sched,setup_slack_ns,0.056008
 mindanao_sched,synth_cells,52864
 mindanao_sched,timed_endpoints,42834
 mindanao_sched,wire_length_um,596050
+mindanao_sched_850,bench_accept_rate_pct,100
+mindanao_sched_850,bench_chain_gap_cycles,5
+mindanao_sched_850,bench_fairness_wait_cycles,14
+mindanao_sched_850,bench_issue_rate_pct,100
+mindanao_sched_850,bench_mixed_chain_gap_cycles,5
+mindanao_sched_850,bench_stride64_accept_rate_pct,100
+mindanao_sched_850,cell_area_um2,9049.82
+mindanao_sched_850,core_area_um2,21524.3
+mindanao_sched_850,die_area_um2,23155.4
+mindanao_sched_850,eco_touched_pct,0.0941458
+mindanao_sched_850,excepted_endpoints,596
+mindanao_sched_850,exceptions,29
+mindanao_sched_850,hold_slack_ns,0.005015
+mindanao_sched_850,max_delays_ns,12.396
+mindanao_sched_850,period_ns,1.1765
+mindanao_sched_850,power_mw,88.9747
+mindanao_sched_850,setup_slack_ns,0.013008
+mindanao_sched_850,synth_cells,52864
+mindanao_sched_850,timed_endpoints,42834
+mindanao_sched_850,wire_length_um,596050

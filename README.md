@@ -26,8 +26,9 @@ routing is bounded at 24 rounds and a reroute stage clears what is left; a
 post-route repair stage (`make repair`) then balances the port registers'
 clock arrival by Vt swaps on the clock tree, splits nets over the slew
 limit by load, repairs hold, reroutes the touched nets and renames an inner
-net that bore a port's name. The 850 MHz grade: see the targets table and
-`signoff/pending`. A single `make signoff` from a clean checkout of this
+net that bore a port's name. The 850 MHz grade is signed off too
+(`SIGNOFF PASS`, run signoff_850: round 1 on signoff_base_pass's database,
+55 cells resized, 0.09% of the base's instances). A single `make signoff` from a clean checkout of this
 commit has not been run end to end: the release run's flow went through two
 commits (run signoff_release_base). The figures in the targets table come
 from signoff_base_pass unless a row names another run.
@@ -60,7 +61,7 @@ review or a failing test, and coverage stays in CI.
 | register clock-pin slew | at most 60 ps at TT | 59.5 ps | signoff_base_pass |
 | Liberty slew limits | every pin | met | signoff_base_pass |
 | port registers near the mean clock arrival | within 5% of the period | 44.3 ps at SS (61.0 ps bar at 820 MHz, 58.8 ps at 850 MHz) | signoff_base_pass |
-| 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | the base fails no endpoint at 1.1765 ns (`make histogram-850`); on the release base, round 1 resized 61 cells (0.10%), setup +13.0 ps, hold +5.0 ps, and only the base's one slew miss failed | signoff_base_pass, signoff_release_850 |
+| 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | `SIGNOFF PASS`: round 1 resized 55 cells (0.09%), nothing added, removed or moved; setup +13.0 ps (`func`, SS), hold +5.0 ps (FF), port skew 44.3 ps against 58.8 ps, IR drop 1.94%, 89.0 mW; frozen check passes | signoff_850 |
 | SLVT share | at most 35% (base aims at 30%) | 15.4% | signoff_base_pass |
 | starting utilization | 52% | 52.1% at the floorplan; 57.4% as sign-off counts the final core | signoff_base_pass |
 | outline | at most 23,190 um2, 4:1 | 306.29 x 75.60 um, 23,155 um2, 4.05:1 | signoff_base_pass |
@@ -110,8 +111,11 @@ Closed:
   eco_route_mechanism, base_pad_signoff).
 - The 850 MHz slack histogram of the routed base (run record
   histogram_850): no endpoint fails at 1.1765 ns on signoff_base_pass.
+- The 850 MHz grade: `SIGNOFF PASS` in run signoff_850, with the own
+  checks passing on its database.
 - Hand-off views of both revisions by `make handoff`, checked by reading
-  the models back (run handoff_views, on the first-pass layout).
+  the models back (run record handoff_views, from signoff_base_pass and
+  signoff_850).
 - The project's own checks, each seen to fail on a bad input, run under
   `make signoff` on both databases.
 
@@ -122,9 +126,6 @@ Open:
   clean checkout of commit 7bf84e6 and was moved to commit faa0ff0 before
   its repair stage; the passing run reused base_pad's build folders, whose
   databases up to the fill cells equal the release run's byte for byte.
-- The 850 MHz grade: see its row in the targets table and
-  `signoff/pending`.
-- `make handoff` has built only the first-pass base's views.
 - The name clash behind the second driver on `scan_out[0]` arises in the
   tree stage's re-stitch (`scan_restitch.tcl`); it is renamed after routing,
   not where it arises.
@@ -144,6 +145,26 @@ Open:
 - The context state's gated clock subtrees (about three BUFx16f for every
   eight flops) were left as the tree builder makes them; they make the
   south-west corner the densest of the block.
+
+## Release 1.0
+
+- Commit: the commit of this README; every figure comes from the runs
+  below, made at commit ecdd075 (later commits change documents and run
+  records only).
+- Sign-off: run signoff_base_pass, `SIGNOFF PASS mindanao_sched: 28
+  passed`; run signoff_850, `SIGNOFF PASS mindanao_sched_850: 29 passed`.
+  Both are in `runs/signoff.csv` (`--record`), with timing excerpts in
+  `runs/timing_base.rst` and `runs/timing_850.rst`.
+- Own scripts on both databases: scan shift through all nine chains, the
+  four-state reset run, SLVT share (15.4% in both) and utilization pass.
+- Hand-off views: `make handoff` after `make signoff` writes
+  `build/handoff/base` and `build/handoff/850` (GDS, LEF, Liberty at SS and
+  FF, netlists, SPEF at three corners, SDC of both modes, chain file); built
+  from these runs, not committed.
+- Open: one `make signoff` from a clean checkout of the release commit has
+  not been run end to end, so the reproduction of these figures from a
+  clean checkout is shown only up to the fill cells (byte-identical
+  databases, run signoff_release_base); the rest of the list above.
 
 ## Notes
 
