@@ -459,7 +459,7 @@ and ``build/handoff/850``.
        grade), ``mindanao_sched_shift.sdc``
      - constraints of both modes
 
-The top must take three things into account when it uses these views:
+The top must take four things into account when it uses these views:
 
 - The timing models carry no on-chip variation, so the top must derate the
   block's arcs itself (5% on cells and wires, 10% on the SRAMs).
@@ -468,6 +468,15 @@ The top must take three things into account when it uses these views:
 - The hand-off SDCs set their port delays through sign-off's clock-arrival
   helper (``at_mean_arrival``). A top-level flow without it can write the
   budgets above as numbers against the reference registers named there.
+  The helper chooses the register at each corner, and the choices differ:
+  a register chosen for one corner and kept for another was 10.2 ps early
+  at the fast corner (run record hold_850_flow_view), so numbers must be
+  taken at each corner.
+- Hold inside the block is +3.9 ps at FF in the base and +5.0 ps in the
+  850 MHz grade, worst on a descriptor input into an admission slot.
+  Flat timing at the top was not run here; the block leaves no more
+  margin than those figures for any difference a flat top-level analysis
+  finds on these paths.
 
 The views of both revisions were built from runs signoff_base_pass and
 signoff_850 (run record handoff_views). The models have not yet been
