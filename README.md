@@ -128,7 +128,10 @@ Open:
   databases up to the fill cells equal the release run's byte for byte.
 - The name clash behind the second driver on `scan_out[0]` arises in the
   tree stage's re-stitch (`scan_restitch.tcl`); it is renamed after routing,
-  not where it arises.
+  not where it arises. A rename in the re-stitch was tried on the tree stage
+  alone: it removes the clash and changes nothing but the net's name (run
+  record restitch_name_trial). It is not applied, so that the flow stays
+  the one that was signed off; routing and sign-off with it were not run.
 - The port registers' early arrival comes from the tree builder's uneven
   top tree (SLVT and LVT branches); the repair stage corrects it by Vt
   swaps rather than by rebuilding the tree. Register clock-pin slew at TT
