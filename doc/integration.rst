@@ -479,5 +479,7 @@ The top must take four things into account when it uses these views:
   finds on these paths.
 
 The views of both revisions were built from runs signoff_base_pass and
-signoff_850 (run record handoff_views). The models have not yet been
+signoff_850 (run record handoff_views), and again from the clean-checkout
+run signoff_release_clean, whose LEF, netlists, Liberty models and SDCs are
+byte for byte the same (run record signoff_release_clean). The models have not yet been
 compared with sign-off's own timing of the block or used in a top-level run.

@@ -258,11 +258,12 @@ Not done here
 -------------
 
 - No single ``make signoff`` from a clean checkout of commit ecdd075 or
-  later has run: the release run's flow went through two commits, and the
-  passing run reused base_pad's build folders up to the fill cells. Both
-  stand on byte-identical databases up to that point, as the MD5 sums show,
-  but the clean run of the final commit is still to be made (about 3 h 20
-  min on this machine).
+  later had run when this record was written: the release run's flow went
+  through two commits, and the passing run reused base_pad's build folders
+  up to the fill cells. That run was made later from a clean checkout of
+  commit 4699eb6 (run record signoff_release_clean, 3 h 37 min): both
+  revisions ``SIGNOFF PASS``, with databases byte for byte those of
+  signoff_base_pass and signoff_850.
 
 The 850 MHz grade on the signed-off base (signoff_850)
 ------------------------------------------------------

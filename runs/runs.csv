@@ -36,3 +36,5 @@ signoff_base_pass,ecdd075 (make signoff in base_pad's checkout; stages to the fi
 signoff_850,ecdd075 (make signoff: eco850 round 1 on signoff_base_pass),sign-off at 1.1765 ns,13.0,0,5.0,0,0,,58420,SIGNOFF PASS 29 passed: 55 cells resized (0.09%) none added removed or moved; frozen check passes; port skew 44.3 ps against 58.8; IR drop 1.94%; power 89.0 mW; SLVT 15.4%; own checks pass
 hold_850_flow_view,4699eb6 (analysis of signoff_850's round 1 files from ecdd075),timing analysis only,13.0,0,-5.0,,,,58420,flow's fast-corner hold view 10.2 ps below sign-off's on port paths: its written SDC keeps the reference register u_csr/g_counter[4].count[22] (251.65 ps at fast) while sign-off chooses u_context_state/issued[224] (261.87 ps) at FF; same 28 endpoints with one or two corners loaded
 restitch_name_trial,d92ba14 with the re-stitch rename (not applied) on signoff_release_clean's placed database,clock tree (3 threads),-18.9,-18.9,9.9,,,,62075,no net bears a port's name after the tree stage (1 in the release run's); written netlist differs only in the net's name; same cells and locations and timing; 2404 hold buffers in both
+signoff_release_clean,4699eb6 (clean clone and empty build folder: one make signoff 13020 s),sign-off,56.0,0,3.9,0,0,9049.8,58420,SIGNOFF PASS 28 passed; own checks pass; every database MD5-identical to signoff_base_pass's; report.json equal but for times and paths; runs/signoff.csv written as committed; make handoff 341 s with both read-back checks passing
+signoff_release_clean_850,4699eb6 (same make signoff: eco850 round 1 on signoff_release_clean),sign-off at 1.1765 ns,13.0,0,5.0,0,0,,58420,SIGNOFF PASS 29 passed; 55 cells resized (0.09%); own checks pass; databases MD5-identical to signoff_850's; report.json equal but for times and paths

@@ -17,21 +17,25 @@ index-table SRAMs, ready queue (green), reorder (orange) toward the east
 pins, SRAMs in dark grey, clock tree and repair buffers in grey. The grey
 oval in the south-west is the context state's gated clock subtrees.
 
-**Status: the 820 MHz base is signed off** (`SIGNOFF PASS`, run
-signoff_base_pass: `make signoff` at commit ecdd075 on the build folders of
-base_pad, whose databases up to the fill cells are byte for byte those of a
-clean-checkout run; run record base_pad_signoff). The project's own checks
-pass on it. The rebuilt base closed every miss of the first pass: detailed
-routing is bounded at 24 rounds and a reroute stage clears what is left; a
-post-route repair stage (`make repair`) then balances the port registers'
-clock arrival by Vt swaps on the clock tree, splits nets over the slew
-limit by load, repairs hold, reroutes the touched nets and renames an inner
-net that bore a port's name. The 850 MHz grade is signed off too
-(`SIGNOFF PASS`, run signoff_850: round 1 on signoff_base_pass's database,
-55 cells resized, 0.09% of the base's instances). A single `make signoff` from a clean checkout of this
-commit has not been run end to end: the release run's flow went through two
-commits (run signoff_release_base). The figures in the targets table come
-from signoff_base_pass unless a row names another run.
+**Status: both revisions are signed off, and one `make signoff` from a
+clean checkout reproduces them.** Run signoff_release_clean: a clean clone
+of commit 4699eb6 with an empty build folder, one `make signoff`, 3 h 37 min,
+ended `SIGNOFF PASS` for the 820 MHz base (28 checks) and for the 850 MHz
+grade (29 checks), with the project's own checks passing on both databases,
+and recorded `runs/signoff.csv`. Its databases are byte for byte those of
+runs signoff_base_pass and signoff_850 (commit ecdd075; the flow has not
+changed since), and its sign-off reports differ from theirs only in times
+and paths, so the figures below hold for it. The base: detailed routing is
+bounded at 24 rounds and a reroute stage clears what is left; a post-route
+repair stage (`make repair`) balances the port registers' clock arrival by
+Vt swaps on the clock tree, splits nets over the slew limit by load,
+repairs hold, reroutes the touched nets and renames an inner net that bore
+a port's name. The 850 MHz grade is round 1 on the base's routed database:
+55 cells resized, 0.09% of the base's instances. The frozen base for the
+850 MHz change is the routed database of signoff_base_pass, which that run
+rebuilds. Commits after 4699eb6 change documents and run records only.
+The targets table names the run of each figure: signoff_base_pass unless a
+row names another (run record signoff_release_clean).
 
 ## RTL freeze
 
@@ -119,13 +123,13 @@ Closed:
 - The project's own checks, each seen to fail on a bad input, run under
   `make signoff` on both databases.
 
+- One `make signoff` from a clean checkout of commit 4699eb6, end to end
+  (run signoff_release_clean, 3 h 37 min): `SIGNOFF PASS` for both
+  revisions, own checks passing, the same databases as the signed-off runs
+  (MD5), and `make handoff` on it writes the same views.
+
 Open:
 
-- One `make signoff` from a clean checkout of the final commit, end to end,
-  has not been run. The release run (signoff_release_base) started from a
-  clean checkout of commit 7bf84e6 and was moved to commit faa0ff0 before
-  its repair stage; the passing run reused base_pad's build folders, whose
-  databases up to the fill cells equal the release run's byte for byte.
 - The name clash behind the second driver on `scan_out[0]` arises in the
   tree stage's re-stitch (`scan_restitch.tcl`); it is renamed after routing,
   not where it arises. A rename in the re-stitch was tried on the tree stage
@@ -158,23 +162,25 @@ Open:
 
 ## Release 1.0
 
-- Commit: the commit of this README; every figure comes from the runs
-  below, made at commit ecdd075 (later commits change documents and run
-  records only).
-- Sign-off: run signoff_base_pass, `SIGNOFF PASS mindanao_sched: 28
-  passed`; run signoff_850, `SIGNOFF PASS mindanao_sched_850: 29 passed`.
-  Both are in `runs/signoff.csv` (`--record`), with timing excerpts in
-  `runs/timing_base.rst` and `runs/timing_850.rst`.
+- Commit: the commit of this README. The flow, constraints and sign-off
+  configurations are those of commit 4699eb6 (and of ecdd075, where the
+  figures were first made); later commits change documents and run records
+  only.
+- Reproduction: one `make signoff` from a clean checkout of 4699eb6 with an
+  empty build folder (run signoff_release_clean, 13,020 s) ends `SIGNOFF
+  PASS mindanao_sched: 28 passed` and `SIGNOFF PASS mindanao_sched_850: 29
+  passed`, and writes `runs/signoff.csv` (`--record`) as committed. Its
+  databases equal those of runs signoff_base_pass and signoff_850 byte for
+  byte, so their timing excerpts (`runs/timing_base.rst`,
+  `runs/timing_850.rst`) and the targets table stand for it.
 - Own scripts on both databases: scan shift through all nine chains, the
   four-state reset run, SLVT share (15.4% in both) and utilization pass.
 - Hand-off views: `make handoff` after `make signoff` writes
   `build/handoff/base` and `build/handoff/850` (GDS, LEF, Liberty at SS and
-  FF, netlists, SPEF at three corners, SDC of both modes, chain file); built
-  from these runs, not committed.
-- Open: one `make signoff` from a clean checkout of the release commit has
-  not been run end to end, so the reproduction of these figures from a
-  clean checkout is shown only up to the fill cells (byte-identical
-  databases, run signoff_release_base); the rest of the list above.
+  FF, netlists, SPEF at three corners, SDC of both modes, chain file), and
+  checks the models by reading them back; built from the release run as
+  well (341 s), not committed.
+- Open: the list above.
 
 ## Notes
 
