@@ -469,7 +469,7 @@ The top must take four things into account when it uses these views:
   helper (``at_mean_arrival``). A top-level flow without it can write the
   budgets above as numbers against the reference registers named there.
   The helper chooses the register at each corner, and the choices differ:
-  a register chosen for one corner and kept for another was 10.2 ps early
+  a register chosen once and kept at the fast corner was 10.2 ps early
   at the fast corner (run record hold_850_flow_view), so numbers must be
   taken at each corner.
 - Hold inside the block is +3.9 ps at FF in the base and +5.0 ps in the

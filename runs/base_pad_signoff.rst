@@ -281,7 +281,7 @@ The flow's hold view at the grade's constraints stayed at -5.0 ps on 28
 endpoints after the round (no slower cell left); sign-off read hold
 +5.0 ps at FF, so the flow's view is pessimistic there. The cause was
 found later (run record hold_850_flow_view): the flow's written SDC keeps
-the input delays' reference register chosen for another corner, 10.2 ps
+the input delays' reference register chosen when it was written, 10.2 ps
 early at the fast corner against the register that sign-off chooses
 there. Sign-off: setup +13.0 ps (``func``, SS), 55 cells resized
 (0.09% of the base's 58,420), frozen check passed on ports, logic, pins, pin

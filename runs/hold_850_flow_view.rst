@@ -43,9 +43,9 @@ All 28 start at input ports:
   hold repair; sign-off's ``func`` mode holds ``scan_en`` at 0 and times
   these paths in ``shift`` only.
 
-For the port paths, the input delay is set with ``at_mean_arrival``, which
-adds a ``-reference_pin`` on the register whose clock arrival is nearest the
-mean. The SDC that the flow writes (``write_sdc``) keeps the register that
+For the port paths, the input delay is set with sign-off's helper
+``at_mean_arrival``, which ties it to one register's clock pin
+(``-reference_pin``), chosen for the registers' mean clock arrival. The SDC that the flow writes (``write_sdc``) keeps the register that
 was chosen when it was written; sign-off sources the constraints again in
 each corner's session and chooses there:
 
@@ -72,7 +72,7 @@ Conclusion
 
 - The flow's hold view at the fast corner is about 10 ps pessimistic on
   port paths, because its written SDC carries a reference register chosen
-  for another corner; the setup view at the slow corner agreed with
+  when it was written, not at the fast corner; the setup view at the slow corner agreed with
   sign-off to 0.1 ps (+13.0 ps both).
 - Round 1's 55 swaps were all made for hold (setup already met the stage's
   margin), so most of them answer this pessimistic view and the ``func``

@@ -146,7 +146,8 @@ handoff_views), for each revision: LEF, both netlists, the Liberty models at
 SS and FF, the SDCs and the chain file are byte for byte the same; the
 SPEF files differ in their ``*DATE`` line only; the GDS files differ in
 bytes (the header carries the write time); their shapes were not compared
-by XOR, but the layout pictures below, drawn from them, are the same.
+by XOR, but the layout pictures below, drawn from their routing layers
+(M2 and up), are the same.
 
 Pictures
 --------

@@ -143,11 +143,11 @@ Open:
 - Hold in `func` at FF holds +3.9 ps, on a descriptor input
   (`desc_data[125]` to slot 1's register).
 - The repair and Vt-swap stages read the SDC that the flow wrote, whose
-  input delays keep the reference register chosen for another corner; at
+  input delays keep the reference register chosen when it was written; at
   the fast corner that register is 10.2 ps earlier than the one sign-off
   chooses, so the flow's hold view of port paths is 10 ps pessimistic
   there (run record hold_850_flow_view). The 850 MHz round's 55 swaps were
-  made for that view. Sourcing the constraints again at each corner would
+  made for hold in that view. Sourcing the constraints again at each corner would
   align the two; not done.
 - The SRAM clock buffers stand beside their leaf drivers, and the operand
   SRAMs are clocked up to 55 ps after the registers' mean at the slow
