@@ -1,6 +1,6 @@
 # Hand-off views for chip integration: GDS, LEF, Liberty, netlists, SPEF and SDC
 
-HANDOFF_REVISIONS ?= base 850
+HANDOFF_REVISIONS ?= base 850 900
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_THREADS ?= 2
 
@@ -11,8 +11,11 @@ HANDOFF_FUNC_SDC_base ?= $(CURDIR)/constraints/mindanao_sched_func.sdc
 HANDOFF_RESULTS_850 ?= $(FLOW_WORK)/results/asap7/mindanao_sched/eco850
 HANDOFF_SIGNOFF_850 ?= $(CURDIR)/build/signoff/mindanao_sched_850
 HANDOFF_FUNC_SDC_850 ?= $(CURDIR)/constraints/mindanao_sched_func_850.sdc
+HANDOFF_RESULTS_900 ?= $(FLOW_WORK)/results/asap7/mindanao_sched/eco900
+HANDOFF_SIGNOFF_900 ?= $(CURDIR)/build/signoff/mindanao_sched_900
+HANDOFF_FUNC_SDC_900 ?= $(CURDIR)/constraints/mindanao_sched_func_900.sdc
 HANDOFF_SHIFT_SDC ?= $(CURDIR)/constraints/mindanao_sched_shift.sdc
-# Both revisions share the base's scan chains.
+# All three revisions share the base's scan chains.
 HANDOFF_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 # Liberty as sign-off's timing sessions read it at one corner. The

@@ -15,7 +15,7 @@ OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
 OWN_WORK = $(OWN_DIR)/$(OWN_TAG)
 OWN_SELFTEST = $(OWN_DIR)/selftest
 
-.PHONY: own-checks own-checks-850 own-checks-placed own-checks-selftest
+.PHONY: own-checks own-checks-850 own-checks-900 own-checks-placed own-checks-selftest
 .PHONY: scan-shift xcheck slvt-share utilization utilization-floorplan
 .PHONY: scan-shift-selftest xcheck-selftest slvt-share-selftest utilization-selftest
 
@@ -25,6 +25,11 @@ own-checks: scan-shift xcheck slvt-share utilization utilization-floorplan
 own-checks-850:
 	$(MAKE) --no-print-directory scan-shift xcheck slvt-share utilization \
 	  OWN_ODB=$(FLOW_WORK)/results/asap7/mindanao_sched/eco850/6_final.odb OWN_TAG=eco850
+
+# The 900 MHz grade: the same chains and RTL, SLVT up to 35%
+own-checks-900:
+	$(MAKE) --no-print-directory scan-shift xcheck slvt-share utilization \
+	  OWN_ODB=$(FLOW_WORK)/results/asap7/mindanao_sched/eco900/6_final.odb OWN_TAG=eco900
 
 own-checks-placed:
 	$(MAKE) --no-print-directory scan-shift slvt-share utilization utilization-floorplan \

@@ -38,8 +38,10 @@ ci:
 	cat build/signoff_ci.log
 	tail -n 1 build/signoff_ci.log | grep -q '^SIGNOFF PARTIAL'
 
-# The whole sign-off: the base flow to GDS and the 850 MHz rounds on it, then
-# for each revision the command and the project's own checks
+# The whole sign-off: the base flow to GDS and the 850 and 900 MHz rounds on
+# it, then for each revision the command and the project's own checks. The
+# 900 MHz rounds read the Liberty copies of the base's sign-off run, so they
+# follow it.
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mindanao_sched -j 8 --record || status=1; \
@@ -50,15 +52,22 @@ signoff: final
 	else \
 	  status=1; \
 	fi; \
+	if $(MAKE) eco900; then \
+	  signoff run signoff/mindanao_sched_900.toml --out build/signoff/mindanao_sched_900 -j 8 --record || status=1; \
+	  $(MAKE) own-checks-900 || status=1; \
+	else \
+	  status=1; \
+	fi; \
 	exit $$status
 
-# Excerpts of both revisions' sign-off timing for runs/
+# Excerpts of the three revisions' sign-off timing for runs/
 .PHONY: timing-excerpts
 timing-excerpts:
 	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched --run signoff_base --out runs/timing_base.rst
 	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched_850 --run signoff_850 --out runs/timing_850.rst
+	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched_900 --run signoff_900 --out runs/timing_900.rst
 
-# Pictures of both revisions' GDS, routing layers M2 and up (the cell,
+# Pictures of the three revisions' GDS, routing layers M2 and up (the cell,
 # implant and M1 layers are left out, since at this scale they cover the core)
 PICTURE_HIDE := 1/0 1/251 2/0 3/251 7/0 10/0 11/0 12/0 13/0 16/0 17/0 18/0 19/0 19/251 21/0 88/0 97/0 98/0 100/0 235/0
 .PHONY: layout-pictures
@@ -68,3 +77,5 @@ layout-pictures:
 	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE) --out build/pictures/base.png
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_WORK)/results/asap7/mindanao_sched/eco850/6_final.gds \
 	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE) --out build/pictures/850.png
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_WORK)/results/asap7/mindanao_sched/eco900/6_final.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE) --out build/pictures/900.png

@@ -16,6 +16,17 @@ set bin_ps 5.0
 if { [info exists ::env(HIST_BIN_PS)] && $::env(HIST_BIN_PS) ne "" } {
   set bin_ps $::env(HIST_BIN_PS)
 }
+# Failing paths taken per endpoint: 1 gives each endpoint's worst path; more
+# gives every failing path up to that count, so that the cells of paths
+# behind the worst one are counted too.
+set paths_per_end 1
+if { [info exists ::env(HIST_PATHS_PER_END)] && $::env(HIST_PATHS_PER_END) ne "" } {
+  set paths_per_end $::env(HIST_PATHS_PER_END)
+}
+set corner_label SS
+if { [info exists ::env(HIST_CORNER)] && $::env(HIST_CORNER) ne "" } {
+  set corner_label $::env(HIST_CORNER)
+}
 
 # Loaded in the order of sign-off's timing session. The parasitics are read
 # again after the SDC, because the helper asks for arrivals while the SDC is
@@ -112,18 +123,28 @@ proc bin_of {slack_ps} {
 # launching register or input port to the endpoint. The clock tree is left
 # out, since a round that touches it moves every path below it.
 set failing {}
+set failing_paths 0
 set path_cells [dict create]
 set path_masters [dict create]
+set path_worst [dict create]
+set path_count [dict create]
 set worst_ps 0.0
 foreach group [sta::path_group_names] {
-  foreach end [sta::find_timing_paths -path_delay max -path_group [list $group] -group_path_count 10000000 -slack_max 0] {
+  set seen_ends [dict create]
+  foreach end [sta::find_timing_paths -path_delay max -path_group [list $group] -group_path_count 10000000 \
+                 -endpoint_path_count $paths_per_end -unique_paths_to_endpoint -slack_max 0] {
     set slack_ps [expr { [$end slack] * 1e12 }]
     if { $slack_ps >= 0.0 } {
       continue
     }
-    lappend failing [list $slack_ps [get_full_name [$end pin]] $group [$end check_role] \
-      [get_full_name [get_property $end startpoint]]]
-    set worst_ps [expr { min($worst_ps, $slack_ps) }]
+    incr failing_paths
+    set end_name [get_full_name [$end pin]]
+    if { ![dict exists $seen_ends $end_name] } {
+      dict set seen_ends $end_name 1
+      lappend failing [list $slack_ps $end_name $group [$end check_role] \
+        [get_full_name [get_property $end startpoint]]]
+      set worst_ps [expr { min($worst_ps, $slack_ps) }]
+    }
 
     # The path's pins run from the endpoint back to the clock source here, so
     # the data path is taken between the two ends in either order.
@@ -142,6 +163,11 @@ foreach group [sta::path_group_names] {
       set inst [$pin instance]
       dict set path_cells [get_full_name $inst] [vt_of $inst]
       dict set path_masters [get_full_name $inst] [[[sta::sta_to_db_inst $inst] getMaster] getName]
+      set inst_name [get_full_name $inst]
+      if { ![dict exists $path_worst $inst_name] || $slack_ps < [dict get $path_worst $inst_name] } {
+        dict set path_worst $inst_name $slack_ps
+      }
+      dict incr path_count $inst_name
     }
   }
 }
@@ -231,9 +257,11 @@ proc table_by_bin {title table keys} {
 line "histogram: database $::env(HIST_ODB)"
 line "histogram: parasitics $::env(HIST_SPEF)"
 line "histogram: constraints $::env(HIST_SDC)"
-line [format "histogram: core_clk period %.1f ps, bins of %.1f ps" $core_period_ps $bin_ps]
+line [format "histogram: core_clk period %.1f ps, bins of %.1f ps, corner %s, up to %d failing paths per endpoint" \
+  $core_period_ps $bin_ps $corner_label $paths_per_end]
 line ""
-line [format "failing endpoints %d, WNS %.1f ps, TNS %.1f ps" [llength $failing] $worst_ps $total_tns]
+line [format "failing endpoints %d, WNS %.1f ps, TNS %.1f ps (worst path of each endpoint), failing paths taken %d" \
+  [llength $failing] $worst_ps $total_tns $failing_paths]
 dict for {role count} $roles {
   line [format "  %-12s %d" $role $count]
 }
@@ -301,6 +329,26 @@ if { [dict size $path_masters] > 100 } {
   line "  and [expr { [dict size $path_masters] - 100 }] more"
 }
 
+# Hold does not depend on the period; its worst figure is given for the
+# corner loaded, all path groups.
+set hold_ends [sta::find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0]
+set hold_worst_ps [expr { [[lindex [sta::find_timing_paths -path_delay min -sort_by_slack] 0] slack] * 1e12 }]
+line ""
+line [format "hold: WNS %.1f ps, %d endpoints below 0" $hold_worst_ps \
+  [llength [lmap end $hold_ends { if { [$end slack] >= 0 } continue; set end }]]]
+
+# every cell on a failing path, with the worst slack of the paths through it
+# and how many of the taken paths pass it
+if { [info exists ::env(HIST_CELLS)] && $::env(HIST_CELLS) ne "" } {
+  set cells_file [open $::env(HIST_CELLS) w]
+  puts $cells_file "instance\tmaster\tunit\tvt\tworst_slack_ps\tpaths"
+  foreach name [lsort [dict keys $path_masters]] {
+    puts $cells_file [format "%s\t%s\t%s\t%s\t%.1f\t%d" $name [dict get $path_masters $name] [unit_of $name] \
+      [dict get $path_cells $name] [dict get $path_worst $name] [dict get $path_count $name]]
+  }
+  close $cells_file
+}
+
 set slvt_share [expr { $standard_cells ? 100.0 * [dict get $vt_counts SL] / $standard_cells : 0.0 }]
 line ""
 line [format "instances %d (standard cells %d, macros %d), taps and fill %d not counted" \
@@ -312,4 +360,4 @@ line [format "cells on failing paths as a share of the instances %.2f%% (%d of %
 close $out
 
 puts "histogram: [llength $failing] failing endpoints, WNS [format %.1f $worst_ps] ps,\
-  [dict size $path_cells] cells on their paths; report in $::env(HIST_REPORT)"
+  [dict size $path_cells] cells on their paths; hold WNS [format %.1f $hold_worst_ps] ps; report in $::env(HIST_REPORT)"
