@@ -39,9 +39,7 @@ ci:
 	tail -n 1 build/signoff_ci.log | grep -q '^SIGNOFF PARTIAL'
 
 # The whole sign-off: the base flow to GDS and the 850 and 900 MHz rounds on
-# it, then for each revision the command and the project's own checks. The
-# 900 MHz rounds read the Liberty copies of the base's sign-off run, so they
-# follow it.
+# it, then for each revision the command and the project's own checks
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mindanao_sched -j 8 --record || status=1; \

@@ -38,3 +38,23 @@ mindanao_sched_850,setup_slack_ns,0.013008
 mindanao_sched_850,synth_cells,52864
 mindanao_sched_850,timed_endpoints,42834
 mindanao_sched_850,wire_length_um,596050
+mindanao_sched_900,bench_accept_rate_pct,100
+mindanao_sched_900,bench_chain_gap_cycles,5
+mindanao_sched_900,bench_fairness_wait_cycles,14
+mindanao_sched_900,bench_issue_rate_pct,100
+mindanao_sched_900,bench_mixed_chain_gap_cycles,5
+mindanao_sched_900,bench_stride64_accept_rate_pct,100
+mindanao_sched_900,cell_area_um2,9049.82
+mindanao_sched_900,core_area_um2,21524.3
+mindanao_sched_900,die_area_um2,23155.4
+mindanao_sched_900,eco_touched_pct,0.219103
+mindanao_sched_900,excepted_endpoints,596
+mindanao_sched_900,exceptions,29
+mindanao_sched_900,hold_slack_ns,0.003879
+mindanao_sched_900,max_delays_ns,12.3306
+mindanao_sched_900,period_ns,1.1111
+mindanao_sched_900,power_mw,93.1591
+mindanao_sched_900,setup_slack_ns,0.005118
+mindanao_sched_900,synth_cells,52864
+mindanao_sched_900,timed_endpoints,42834
+mindanao_sched_900,wire_length_um,596050
