@@ -1,5 +1,5 @@
-Hand-off views of the base and the 850 MHz grade
-================================================
+Hand-off views of the base and of the 850 MHz and 900 MHz grades
+=================================================================
 
 The chip team takes Mindanao-SCHED as a hard block. For each revision it gets
 the layout, an abstract, timing models at the slow and fast corners, the
@@ -267,3 +267,27 @@ the same set of views for the grade (``mindanao_sched_func_850.sdc`` in
 place of the base's functional SDC), and its read-back check passed too
 (``handoff-check: PASS the fast model is faster than the slow one on both
 arcs``).
+
+The 900 MHz grade (signoff_900)
+-------------------------------
+
+``make handoff-900`` (commit ab632a3) on the database and sign-off run of
+signoff_900 took 2 min 31 s and wrote the same set of views into
+``build/handoff/900``, with ``mindanao_sched_func_900.sdc`` in place of the
+base's functional SDC and the three sign-off SPEF files of the grade. Its
+read-back check:
+
+.. code-block:: text
+
+   arc                                  edge       slow       fast
+   desc_valid setup                     rise    -305.60    -202.24
+   desc_valid hold                      rise     353.10     223.27
+   core_clk to issue_valid              rise     887.77     545.49
+   handoff-check: core_clk to issue_valid (rise) fast/slow 0.614
+   handoff-check: core_clk to issue_valid (fall) fast/slow 0.612
+   handoff-check: PASS the fast model is faster than the slow one on both arcs
+
+These arcs are the base's to the 0.01 ps printed: round 1 swapped no cell on
+them. The grade's LEF and shift SDC are byte for byte the base's (outline, pins
+and chains are frozen). The list of what is open above holds for this
+revision too.
