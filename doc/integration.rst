@@ -11,14 +11,15 @@ in the Mindanao-SCHED interface document.
 Revisions
 ---------
 
-The block ships in two revisions with the same outline, pins, pin order,
-macros, power grid, netlist function and scan chains, so either can be
-dropped into the same place in the floorplan. The 850 MHz grade is made by a
-timing ECO on the routed 820 MHz base. Its first round only swaps cells to a
-faster threshold voltage, which keeps every footprint and wire, and the ECO
-may touch at most 5% of the base's placed cells (58,420 in run
-signoff_base_pass; the goal takes the frozen base's count from the run's
-own figures).
+The block ships in three revisions with the same outline, pins, pin order,
+macros, power grid, netlist function and scan chains, so any of them can be
+dropped into the same place in the floorplan. The 850 MHz and 900 MHz
+grades are each made by a timing ECO on the routed 820 MHz base. Each has
+one round, which only swaps cells to a faster threshold voltage and so
+keeps every footprint and wire, and each ECO may touch at most 5% of the
+base's placed cells (58,420 in run signoff_base_pass; the goal takes the
+frozen base's count from the run's own figures). The 850 MHz round swapped
+55 cells (run signoff_850), the 900 MHz round 128 (run signoff_900).
 
 .. list-table::
    :header-rows: 1
@@ -41,18 +42,28 @@ own figures).
      - ``build/flow/results/asap7/mindanao_sched/eco850/6_final.odb``
      - ``make eco850``
      - ``signoff/mindanao_sched_850.toml``
+   * - 900 MHz grade
+     - 900 MHz (1.1111 ns)
+     - ``eco900``
+     - ``build/flow/results/asap7/mindanao_sched/eco900/6_final.odb``
+     - ``make eco900``
+     - ``signoff/mindanao_sched_900.toml``
 
 ``make final`` runs the base flow through routing, the post-route repair
 stage and the Vt-swap stage on the routed block, metal fill and GDS. ``make eco850`` starts from the base's
 routed database after that stage (``5_route.odb``), runs the 850 MHz round
 (``eco/round1_vt_swap.tcl``) in the ``eco850`` variant, and then fill and
-GDS. ``make signoff`` does both and runs sign-off on each revision, into
-``build/signoff/mindanao_sched`` and ``build/signoff/mindanao_sched_850``.
-``make handoff`` then writes the views of both revisions (see below). It
+GDS. ``make eco900`` does the same from the same database with the 900 MHz
+round (``eco/round1_900_vt.tcl``) in the ``eco900`` variant. ``make
+signoff`` builds all three and runs sign-off and the project's own checks
+on each revision, into ``build/signoff/mindanao_sched``,
+``build/signoff/mindanao_sched_850`` and
+``build/signoff/mindanao_sched_900``, and fails if any of them fails.
+``make handoff`` then writes the views of the three revisions (see below). It
 never starts the flow or sign-off, and a revision whose database or sign-off
 run is missing fails before anything is written for it.
 
-The 850 MHz configuration checks the freeze itself. Its frozen list compares
+The 850 MHz and 900 MHz configurations check the freeze themselves. Its frozen list compares
 the grade with the base's final database and keeps ports, logic, pins, pin
 order, outline and the M8 and M9 layers, and a goal holds the cells added,
 removed, resized and moved within 5%.
@@ -60,7 +71,7 @@ removed, resized and moved within 5%.
 The die is 306.29 x 75.60 um (run signoff_base_pass). Unless a figure
 names another run, it comes from run signoff_base_pass, the sign-off of the
 rebuilt base (commit ecdd075), which ended ``SIGNOFF PASS``. Figures of the
-850 MHz grade name their run.
+850 MHz and 900 MHz grades name their run.
 
 Neighbours
 ----------
@@ -94,7 +105,7 @@ Clocks
 
 ``core_clk`` and ``hclk`` are asynchronous to each other. The only
 crossings are the CSR bridge and the resets, both synchronized inside the
-block. In scan shift both clock ports run at 100 MHz in either revision.
+block. In scan shift both clock ports run at 100 MHz in every revision.
 
 .. list-table::
    :header-rows: 1
@@ -103,23 +114,27 @@ block. In scan shift both clock ports run at 100 MHz in either revision.
      - Mode
      - Base
      - 850 MHz grade
+     - 900 MHz grade
      - Setup uncertainty
      - Hold uncertainty
    * - ``core_clk``
      - functional
      - 1.2195 ns (820 MHz)
      - 1.1765 ns (850 MHz)
+     - 1.1111 ns (900 MHz)
      - 35 ps
      - 8 ps
    * - ``hclk``
      - functional
      - 4.0 ns (250 MHz)
      - 4.0 ns
+     - 4.0 ns
      - 120 ps
      - 8 ps
    * - ``core_clk``, ``hclk``
      - scan shift
      - 10 ns (100 MHz)
+     - 10 ns
      - 10 ns
      - 35 ps and 120 ps
      - 8 ps
@@ -174,7 +189,9 @@ repair stage moved the early port registers later.
 The same run gives identical arrivals in the shift mode. The 850 MHz round
 leaves the Vt of every cell on the clock network as it is, so the grade's
 arrivals are the base's: run signoff_850 reads the same means and 44.3 ps
-for the port registers at SS, against that grade's 58.8 ps bar.
+for the port registers at SS, against that grade's 58.8 ps bar. The
+900 MHz round does the same, and run signoff_900 reads the same means,
+spread (163.6 ps at SS) and 44.3 ps, against the 55.6 ps bar of 900 MHz.
 
 Port budgets
 ------------
@@ -202,53 +219,39 @@ leaves the ALU array 487.8 ps.
    * - Interface
      - Ports
      - Outside share
-     - Outside, 820 MHz (ps)
-     - Outside, 850 MHz (ps)
-     - Inside, 820 MHz (ps)
-     - Inside, 850 MHz (ps)
+     - Outside, 820 / 850 / 900 MHz (ps)
+     - Inside, 820 / 850 / 900 MHz (ps)
    * - descriptor in
      - ``desc_valid``, ``desc_data`` in, ``desc_ready`` out
      - 40%
-     - 487.8
-     - 470.6
-     - 696.7
-     - 670.9
+     - 487.8 / 470.6 / 444.4
+     - 696.7 / 670.9 / 631.7
    * - issue out
      - ``issue_valid``, ``issue_data`` out, ``issue_credit`` in
      - 40%
-     - 487.8
-     - 470.6
-     - 696.7
-     - 670.9
+     - 487.8 / 470.6 / 444.4
+     - 696.7 / 670.9 / 631.7
    * - write-back in
      - ``wb_valid``, ``wb_tag``, ``wb_result``
      - 45%
-     - 548.8
-     - 529.4
-     - 635.7
-     - 612.1
+     - 548.8 / 529.4 / 500.0
+     - 635.7 / 612.1 / 576.1
    * - retire out
      - ``retire_valid``, ``retire_data`` out, ``retire_ready`` in
      - 50%
-     - 609.8
-     - 588.3
-     - 574.8
-     - 553.3
+     - 609.8 / 588.3 / 555.6
+     - 574.8 / 553.3 / 520.6
    * - AHB-Lite slave
      - slave inputs and ``hresetn`` in, ``hrdata``, ``hreadyout``,
        ``hresp`` out
      - 2.0 ns of 4.0 ns
-     - 2000
-     - 2000
-     - 1880
-     - 1880
+     - 2000 in each
+     - 1880 in each
    * - scan, shift mode only
      - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out`` out
      - 4.0 ns of 10 ns
-     - 4000
-     - 4000
-     - 5965 (chain 8 on ``hclk``, 5880)
-     - 5965 (5880)
+     - 4000 in each
+     - 5965 in each (chain 8 on ``hclk``, 5880)
 
 Hold budgets are zero both ways. An input must not change before the clock
 edge reaches the block's registers at their mean arrival, and no output
@@ -256,7 +259,7 @@ changes before then. Each input is timed with a ``BUFx2_ASAP7_75t_R``
 driving it and each output with a 4 fF load.
 
 Every data port is driven by or drives a register inside, so the budgets
-hold unchanged in both revisions. Three places pass one gate and are
+hold unchanged in every revision. Three places pass one gate and are
 constrained like any other port: ``retire_ready`` is the load enable of the
 retire output register and its skid buffer, the AHB address-phase decode
 feeds ``hreadyout`` and ``hresp``, and the handshake outputs are gated by
@@ -281,12 +284,15 @@ each speed.
      - Minimum length
      - Base
      - 850 MHz grade
+     - 900 MHz grade
    * - ``core_rst_n``
      - 40 ``core_clk`` cycles and 4 ``hclk`` cycles
      - 48.8 ns
      - 47.1 ns
+     - 44.4 ns
    * - ``hresetn``
      - 4 ``hclk`` cycles, released synchronously to ``hclk``
+     - 16.0 ns
      - 16.0 ns
      - 16.0 ns
 
@@ -323,7 +329,8 @@ an inverting output, so the chains invert at every stage. The flow writes
 the chain description, with each flop's position and inversion, to
 ``scan_chains.txt`` in the base's results folder, and ``make handoff`` copies
 it into each revision's views as ``mindanao_sched_scan_chains.txt``. The
-850 MHz round keeps the chains, so the base's file serves both revisions. The lengths below are those of the signed-off base (run
+850 MHz and 900 MHz rounds keep the chains, so the base's file serves all
+three revisions. The lengths below are those of the signed-off base (run
 signoff_base_pass), the same as the first pass's.
 
 .. list-table::
@@ -382,7 +389,8 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The grid is frozen for the ECO, so it was sized for 850 MHz activity with
-leakage at the grade's SLVT cap. The static drop must stay within 3% on each
+leakage at the grade's SLVT cap; at 900 MHz activity the drop is 2.03%,
+still within the limit. The static drop must stay within 3% on each
 rail (21 mV at 0.7 V). Power is taken at TT on the testbench's workload run
 in functional mode, and sign-off checks that the run's clock periods are the
 mode's.
@@ -393,24 +401,31 @@ mode's.
    * - Figure
      - Base (run signoff_base_pass)
      - 850 MHz grade (run signoff_850)
+     - 900 MHz grade (run signoff_900)
    * - total power, workload at TT
      - 86.4 mW
      - 89.0 mW
+     - 93.2 mW
    * - of it the 12 SRAMs
      - 69.0 mW
      - 71.0 mW
+     - 74.1 mW
    * - of it the clock network
      - 6.8 mW
      - 7.0 mW
+     - 7.4 mW
    * - of it leakage
+     - 1.7 mW
      - 1.7 mW
      - 1.7 mW
    * - static drop, ``VDD``
      - 1.44% (10.1 mV), worst at an output buffer at the east edge
      - 1.49% (10.4 mV), same point
+     - 1.56% (10.9 mV), same point
    * - static drop, ``VSS``
      - 1.89% (13.2 mV), worst at bank 1 of the result store
      - 1.94% (13.6 mV), same point
+     - 2.03% (14.2 mV), same point
 
 In the base the ``VDD`` point lies at (303.7, 60.2) um and the ``VSS`` one
 at (299.7, 18.7) um.
@@ -435,8 +450,8 @@ be treated with margin:
 Hand-off views
 --------------
 
-``make handoff`` writes each revision's views into ``build/handoff/base``
-and ``build/handoff/850``.
+``make handoff`` writes each revision's views into ``build/handoff/base``,
+``build/handoff/850`` and ``build/handoff/900``.
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +470,9 @@ and ``build/handoff/850``.
        supply pins
    * - ``mindanao_sched_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - sign-off's extraction
-   * - ``mindanao_sched_func.sdc`` (``mindanao_sched_func_850.sdc`` for the
-       grade), ``mindanao_sched_shift.sdc``
+   * - ``mindanao_sched_func.sdc`` (``mindanao_sched_func_850.sdc`` and
+       ``mindanao_sched_func_900.sdc`` for the grades),
+       ``mindanao_sched_shift.sdc``
      - constraints of both modes
 
 The top must take four things into account when it uses these views:
@@ -472,14 +488,17 @@ The top must take four things into account when it uses these views:
   a register chosen once and kept at the fast corner was 10.2 ps early
   at the fast corner (run record hold_850_flow_view), so numbers must be
   taken at each corner.
-- Hold inside the block is +3.9 ps at FF in the base and +5.0 ps in the
-  850 MHz grade, worst on a descriptor input into an admission slot.
+- Hold inside the block is +3.9 ps at FF in the base, +5.0 ps in the
+  850 MHz grade and +3.9 ps in the 900 MHz grade, worst on a descriptor
+  input into an admission slot. Setup at SS is +56.0, +13.0 and +5.1 ps.
   Flat timing at the top was not run here; the block leaves no more
   margin than those figures for any difference a flat top-level analysis
   finds on these paths.
 
-The views of both revisions were built from runs signoff_base_pass and
-signoff_850 (run record handoff_views), and again from the clean-checkout
-run signoff_release_clean, whose LEF, netlists, Liberty models and SDCs are
-byte for byte the same (run record signoff_release_clean). The models have not yet been
-compared with sign-off's own timing of the block or used in a top-level run.
+The views of the base and the 850 MHz grade were built from runs
+signoff_base_pass and signoff_850, and again from the clean-checkout run
+signoff_release_clean, whose LEF, netlists, Liberty models and SDCs are
+byte for byte the same (run record signoff_release_clean). Those of the
+900 MHz grade were built from run signoff_900 (run record handoff_views).
+The models have not yet been compared with sign-off's own timing of the
+block or used in a top-level run.

@@ -7,7 +7,8 @@ stateful ALU array only after every older descriptor on the same index has
 written its result back. Descriptors on different indices issue at one per
 cycle, and every descriptor leaves on one of 16 reorder queues in its arrival
 order. The block is a flat ASAP7 strip of about 50,000 instances with 12
-two-port SRAM macros, closed at 820 MHz and then at 850 MHz by a timing ECO.
+two-port SRAM macros, closed at 820 MHz and then at 850 MHz and at 900 MHz by
+timing ECOs on the routed base.
 
 What is seen at the ports and registers is specified in the Mindanao-SCHED
 interface document. This plan describes how the block is built.
@@ -192,7 +193,7 @@ it matters.
 Clocks and resets
 -----------------
 
-``core_clk`` (820 MHz, 850 MHz in the ECO revision) and ``hclk`` (250 MHz)
+``core_clk`` (820 MHz, 850 MHz and 900 MHz in the ECO revisions) and ``hclk`` (250 MHz)
 are asynchronous. The only crossings are the CSR bridge and the resets.
 
 Both resets are synchronized on both edges. An asynchronous assertion
@@ -244,23 +245,30 @@ on the SRAMs. Hold is checked at the slow and fast corners.
    * - Item
      - 820 MHz
      - 850 MHz
+     - 900 MHz
    * - core period
      - 1219.5 ps
      - 1176.5 ps
+     - 1111.1 ps
    * - setup uncertainty
+     - 35 ps
      - 35 ps
      - 35 ps
    * - descriptor and issue ports, 40%
      - 487.8 ps outside, 696.7 ps inside
      - 470.6 ps outside, 670.9 ps inside
+     - 444.4 ps outside, 631.7 ps inside
    * - write-back input, 45%
      - 548.8 ps outside, 635.7 ps inside
      - 529.4 ps outside, 612.1 ps inside
+     - 500.0 ps outside, 576.1 ps inside
    * - retire port, 50%
      - 609.8 ps outside, 574.8 ps inside
      - 588.3 ps outside, 553.3 ps inside
+     - 555.6 ps outside, 520.6 ps inside
    * - AHB-Lite ports
      - 2000 ps outside, 1880 ps inside
+     - unchanged
      - unchanged
 
 The inside figure is the period less the outside delay and the setup
@@ -276,6 +284,22 @@ at zero slack, so the base flow repairs setup with 45 ps of margin over its
 820 MHz constraints and keeps SLVT within 30% of the cells, which leaves the
 ECO five points of SLVT. The base signs off with the real 820 MHz
 constraints.
+
+The 900 MHz step takes 108.4 ps from every core path, and on the released
+base it left 87 endpoints failing by up to 52.4 ps at SS, nearly all in the
+reorder's queue-head fill (run record histogram_900). The grade is planned
+as rounds on the routed base in the order the paths justify: Vt swaps
+first, then sizing and buffering with the touched nets routed again, then
+cell moves or clock-arrival changes only where the paths name them as the
+cause. Each round times the database as sign-off does, three corners at
+once with the constraints sourced after its own extraction (run record
+timing_view_900). The first round, 128 Vt swaps (0.22% of the cells), met
+the grade (run signoff_900: setup +5.1 ps at SS, hold +3.9 ps at FF), so
+no second round was made. Hold at FF stays the base's +3.9 ps, and the
+clock arrivals are the base's: 458.0 ps mean at SS, 163.6 ps spread, port
+registers within 44.3 ps of the mean against the 55.6 ps bar. On the bench
+workload at 900 MHz the block takes 93.2 mW at TT and the static drop is
+2.03% on ``VSS``.
 
 Floorplan
 ---------
@@ -323,4 +347,5 @@ The grid has M1 and M2 rails, M5 and M6 straps with macro grids over the
 SRAMs, sparse M7 straps, and an M8 and M9 mesh. M8 and M9 carry power only.
 The static drop must stay within 3% on each rail, counting 1.2 mW for each
 SRAM. The grid is frozen for the ECO, so it is sized for 850 MHz activity
-with leakage at the SLVT cap, and the base aims at 2.8%.
+with leakage at the SLVT cap, and the base aims at 2.8%. The 900 MHz grade
+reads 2.03% on the same grid (run signoff_900).
