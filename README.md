@@ -6,8 +6,9 @@ match stage, issues each register operation to the stateful ALU array only
 after every older operation on the same register index has written back,
 and retires every descriptor with its result on one of 16 reorder queues in
 arrival order. It is a flat ASAP7 block with 12 two-port SRAM macros, built
-for an 820 MHz core clock and a 250 MHz AHB-Lite control port, with an
-850 MHz speed grade made by timing ECO on the routed base.
+for an 820 MHz core clock and a 250 MHz AHB-Lite control port, with
+850 MHz and 900 MHz speed grades, each made by a timing ECO on the routed
+base.
 
 ![routed block, coloured by unit](runs/signoff_base_pass_units.png)
 
@@ -17,8 +18,13 @@ index-table SRAMs, ready queue (green), reorder (orange) toward the east
 pins, SRAMs in dark grey, clock tree and repair buffers in grey. The grey
 oval in the south-west is the context state's gated clock subtrees.
 
-**Status: both revisions are signed off, and one `make signoff` from a
-clean checkout reproduces them.** Run signoff_release_clean: a clean clone
+**Status: all three revisions are signed off.** The 900 MHz grade (release
+1.1) signed off in run signoff_900: one round of 128 Vt swaps (0.22% of the
+base's cells) on the released base, setup +5.1 ps at SS, hold +3.9 ps at
+FF (commit bc879d5, in the build folder of run signoff_release_clean).
+The clean-checkout `make signoff` of release 1.1, which rebuilds and signs
+off all three, is described in the release 1.1 section below. Release 1.0,
+the base and the 850 MHz grade: run signoff_release_clean, a clean clone
 of commit 4699eb6 with an empty build folder, one `make signoff`, 3 h 37 min,
 ended `SIGNOFF PASS` for the 820 MHz base (28 checks) and for the 850 MHz
 grade (29 checks), with the project's own checks passing on both databases,
@@ -66,6 +72,9 @@ review or a failing test, and coverage stays in CI.
 | Liberty slew limits | every pin | met | signoff_base_pass |
 | port registers near the mean clock arrival | within 5% of the period | 44.3 ps at SS (61.0 ps bar at 820 MHz, 58.8 ps at 850 MHz) | signoff_base_pass |
 | 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | `SIGNOFF PASS`: round 1 resized 55 cells (0.09%), nothing added, removed or moved; setup +13.0 ps (`func`, SS), hold +5.0 ps (FF), port skew 44.3 ps against 58.8 ps, IR drop 1.94%, 89.0 mW; frozen check passes | signoff_850 |
+| 900 MHz grade: timing | sign-off at 1.1111 ns; hold met at SS, TT and FF in `func` and `shift` | `SIGNOFF PASS`; setup +5.1 ps (`func`, SS), +172.6 (TT), +243.4 (FF); hold +11.7 / +8.2 / +3.9 ps (`func`, SS / TT / FF), +5.0 ps in `shift` at FF | signoff_900 |
+| 900 MHz grade: changes | at most 5% of the base's placed cells touched; SLVT at most 35%; RTL, chains, macros, pins, outline, M8 and M9 frozen | round 1 swapped 128 cells to a faster Vt (0.22%), nothing added, removed or moved, no net rerouted; SLVT 15.6%; frozen check passes | signoff_900 |
+| 900 MHz grade: clock, power, IR | port registers within 5% of the period (55.6 ps) | port skew 44.3 ps at SS; clock-pin slew 59.5 ps at TT; 93.2 mW on the workload at TT; IR drop 2.03% (`VSS`), 1.56% (`VDD`) | signoff_900 |
 | SLVT share | at most 35% (base aims at 30%) | 15.4% | signoff_base_pass |
 | starting utilization | 52% | 52.1% at the floorplan; 57.4% as sign-off counts the final core | signoff_base_pass |
 | outline | at most 23,190 um2, 4:1 | 306.29 x 75.60 um, 23,155 um2, 4.05:1 | signoff_base_pass |
@@ -79,7 +88,7 @@ review or a failing test, and coverage stays in CI.
 
 Closed:
 
-- Specification, plan, review table, integration notes (both revisions)
+- Specification, plan, review table, integration notes (all three revisions)
   and the Rumur models (both pass; nine planted faults are each caught).
 - Full-size RTL of every unit. Its checks count only after a seen reset
   (run mutant_91_and_assertions: from random starts the old checks fired
@@ -117,11 +126,22 @@ Closed:
   histogram_850): no endpoint fails at 1.1765 ns on signoff_base_pass.
 - The 850 MHz grade: `SIGNOFF PASS` in run signoff_850, with the own
   checks passing on its database.
-- Hand-off views of both revisions by `make handoff`, checked by reading
+- The 900 MHz constraints and configuration; the slack histogram of the
+  released base at 1.1111 ns (run record histogram_900: 87 endpoints fail
+  at SS by up to 52.4 ps, 632 cells on up to 50 failing paths each).
+- The 900 MHz rounds' timing view: three corners in one session, the
+  database's own extraction, the grade's constraints sourced after it. On
+  the base it equals sign-off's between registers and is within 2.5 ps on
+  port paths (run record timing_view_900).
+- The 900 MHz grade: round 1 (`eco/round1_900_vt.tcl`, 128 Vt swaps),
+  `SIGNOFF PASS` in run signoff_900, own checks passing on its database;
+  hand-off views by `make handoff-900`, read-back check passing (run record
+  handoff_views).
+- Hand-off views of the base and the 850 MHz grade by `make handoff`, checked by reading
   the models back (run record handoff_views, from signoff_base_pass and
   signoff_850).
 - The project's own checks, each seen to fail on a bad input, run under
-  `make signoff` on both databases.
+  `make signoff` on all three databases.
 
 - One `make signoff` from a clean checkout of commit 4699eb6, end to end
   (run signoff_release_clean, 3 h 37 min): `SIGNOFF PASS` for both
@@ -147,8 +167,13 @@ Open:
   the fast corner that register is 10.2 ps earlier than the one sign-off
   chooses, so the flow's hold view of port paths is 10 ps pessimistic
   there (run record hold_850_flow_view). The 850 MHz round's 55 swaps were
-  made for hold in that view. Sourcing the constraints again at each corner would
-  align the two; not done.
+  made for hold in that view. These stages ship unchanged with the base and
+  the 850 MHz grade. The 900 MHz rounds source the constraints after their
+  own extraction instead; one reference register then serves three
+  corners, and their view of port paths is up to 2.5 ps from sign-off's
+  (run record timing_view_900).
+- The 900 MHz grade's margins are thin: setup +5.1 ps at SS (the round
+  stops at its +5 ps margin) and the base's +3.9 ps hold at FF.
 - The SRAM clock buffers stand beside their leaf drivers, and the operand
   SRAMs are clocked up to 55 ps after the registers' mean at the slow
   corner (513 against 458 ps in the repair stage's report of
@@ -159,6 +184,21 @@ Open:
 - The context state's gated clock subtrees (about three BUFx16f for every
   eight flops) were left as the tree builder makes them; they make the
   south-west corner the densest of the block.
+
+## Release 1.1
+
+- What changed since 1.0: the 900 MHz grade (constraints
+  `constraints/mindanao_sched_func_900.sdc`, configuration
+  `signoff/mindanao_sched_900.toml`, rounds in `eco/`, flow variant
+  `eco900`), `make signoff`, the own checks, the hand-off, the excerpts and
+  the pictures extended to it; the testbench and its cases are locked and
+  unchanged. The base and the 850 MHz grade, their RTL, scripts,
+  constraints and configurations are as in release 1.0.
+- Figures: the 900 MHz figures above come from run signoff_900 (commit
+  bc879d5, flow files as in ab632a3), the others from release 1.0's runs.
+- Reproduction: one `make signoff` from a clean checkout of ab632a3 with an
+  empty build folder was started; its result is not yet recorded here, so
+  release 1.1 is not yet shown to reproduce from a clean checkout.
 
 ## Release 1.0
 
@@ -228,11 +268,14 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make swap`, `make final` | the base flow by stage; `route` is global routing, detailed routing of at most 24 rounds on twelve threads (`FLOW_ROUTE_CORES`; the other stages on six, `FLOW_CORES`), the reroute of any marker left, and fill; `repair` is the post-route repair on the routed block's own extraction (port registers' clock arrival, slew by load split, setup and hold, touched nets rerouted); `swap` is the Vt-swap repair; each stage reruns when the content of its inputs changes |
 | `make eco850` | the 850 MHz rounds on the routed base (round 1: Vt swaps), then fill, final report and GDS, in flow variant `eco850` |
 | `make histogram-850` | the endpoints and cells of the routed base that fail at 1.1765 ns, by unit and path group |
-| `make signoff` | the base from a clean checkout to GDS, the whole `signoff run` and the project's own checks, then the 850 MHz rounds, their `signoff run` and the own checks on that database |
-| `make own-checks`, `make own-checks-850` | scan shift simulation, four-state reset simulation, SLVT share and utilization on either database |
-| `make timing-excerpts` | the timing excerpts of both sign-off runs in `runs/` |
-| `make layout-pictures` | pictures of both revisions' GDS (layers M2 to M9) in `build/pictures` |
-| `make handoff`, `make handoff-base`, `make handoff-850` | the hand-off views of both revisions, or of one, in `build/handoff/<revision>`: GDS, abstract LEF, Liberty models at SS and FF (without port driving cells or derates), netlists with and without physical cells, sign-off SPEF at SS, TT and FF, the SDC of both modes and the chain description; never starts the flow or sign-off, and fails on a missing input (run handoff_views) |
+| `make eco900` | the 900 MHz rounds on the routed base (round 1: Vt swaps, timed as sign-off times), then fill, final report and GDS, in flow variant `eco900` |
+| `make histogram-900` | the endpoints of the routed base that fail at 1.1111 ns at SS and TT, by unit and path group, and every cell on up to 50 failing paths per endpoint |
+| `make eco900-view` | the 900 MHz rounds' timing view of the base (setup and hold at SS, TT and FF), to set beside sign-off's |
+| `make signoff` | the base from a clean checkout to GDS, the whole `signoff run` and the project's own checks, then the 850 MHz and the 900 MHz rounds, each with its `signoff run` and the own checks on its database; fails if any fails |
+| `make own-checks`, `make own-checks-850`, `make own-checks-900` | scan shift simulation, four-state reset simulation, SLVT share and utilization on each database |
+| `make timing-excerpts` | the timing excerpts of the three sign-off runs in `runs/` |
+| `make layout-pictures` | pictures of the three revisions' GDS (layers M2 to M9) in `build/pictures` |
+| `make handoff`, `make handoff-base`, `make handoff-850`, `make handoff-900` | the hand-off views of the three revisions, or of one, in `build/handoff/<revision>`: GDS, abstract LEF, Liberty models at SS and FF (without port driving cells or derates), netlists with and without physical cells, sign-off SPEF at SS, TT and FF, the SDC of both modes and the chain description; never starts the flow or sign-off, and fails on a missing input (run handoff_views) |
 | `make handoff-check-selftest` | the Liberty read-back check on the base's models with slow and fast swapped, which must fail |
 
 `build/` may be a link to a scratch disk. CI runs `.ci/run`, which installs
