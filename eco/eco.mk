@@ -151,6 +151,14 @@ $(ECO900_RESULTS)/5_1_round1.odb: $(FLOW_STAMPS)/eco900_round1.md5 $(ECO900_RESU
 	$(ECO900_ENV) ECO900_INPUT=5_0_base.odb ECO900_OUTPUT=5_1_round1 \
 	  $(ORFS_ECO900) run RUN_SCRIPT=$(CURDIR)/eco/round1_900_vt.tcl RUN_LOG_NAME_STEM=5_1_round1
 
+# The change count that each round checks itself with, seen to count a
+# moved and a swapped cell of the base (in the session only)
+.PHONY: eco900-selftest
+eco900-selftest: $(ECO900_RESULTS)/5_0_base.odb
+	SELFTEST_ODB=$< SCRIPTS_DIR=$(FLOW_HOME)/scripts REPORTS_DIR=/tmp LOG_DIR=/tmp RESULTS_DIR=/tmp OBJECTS_DIR=/tmp \
+	  openroad -no_init -no_splash -exit -threads 1 eco/changes_selftest.tcl 2>&1 | tee build/eco900_selftest.log
+	grep -q '^changes_selftest: PASS' build/eco900_selftest.log
+
 ECO900_LAST := 5_1_round1
 
 # the last round's database through fill, final report and GDS

@@ -67,7 +67,18 @@ one top-level buffer. The list is the round's ``5_1_round1.tsv``.
 A swap keeps the footprint, pins and wires, so no net was rerouted and the
 router did not run in this round (nets rerouted: 0; router markers: none;
 router time: none). The round checks that nothing but masters changed and
-that each swap stays within its cell's base name.
+that each swap stays within its cell's base name. The count it checks with
+(``eco_changes``) was seen to register a change on a bad input:
+``make eco900-selftest`` moves one cell of the base by a site and then
+swaps its master, in its own session, and the count reads ``moved 1`` and
+then ``resized 1 moved 1``, which round 1 would stop on:
+
+.. code-block:: text
+
+   changes_selftest: unchanged: added 0 removed 0 resized 0 moved 0
+   changes_selftest: u_admit/_4108_ moved by one site: added 0 removed 0 resized 0 moved 1
+   changes_selftest: and swapped to INVx1_ASAP7_75t_L: added 0 removed 0 resized 1 moved 1
+   changes_selftest: PASS the count saw the move and the swap
 
 Sign-off's verdict
 ------------------

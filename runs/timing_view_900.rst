@@ -20,7 +20,9 @@ Every 900 MHz round loads its database through ``eco/eco900.tcl``:
   'when' condition of the ten clock gates' clock-to-output arcs emptied;
   the make rule writes that run-time copy and checks that it differs from
   the kit's in exactly ten lines a file; it was compared byte for byte with
-  sign-off's own copies, all nine equal);
+  sign-off's own copies, all nine equal. The rule's edit and count, run on
+  the kit's RVT buffer file at SS, which has no clock gate, changed 0 lines
+  and was rejected, as it should be);
 - the database's own extraction, made in a child process with the via
   resistances that sign-off's extraction sets, read at each corner;
 - then the grade's constraints (``constraints/mindanao_sched_func_900.sdc``)
