@@ -270,6 +270,7 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 | `make histogram-850` | the endpoints and cells of the routed base that fail at 1.1765 ns, by unit and path group |
 | `make eco900` | the 900 MHz rounds on the routed base (round 1: Vt swaps, timed as sign-off times), then fill, final report and GDS, in flow variant `eco900` |
 | `make histogram-900` | the endpoints of the routed base that fail at 1.1111 ns at SS and TT, by unit and path group, and every cell on up to 50 failing paths per endpoint |
+| `make eco900-selftest` | the rounds' change count on the base with one cell moved and then swapped, which it must count |
 | `make eco900-view` | the 900 MHz rounds' timing view of the base (setup and hold at SS, TT and FF), to set beside sign-off's |
 | `make signoff` | the base from a clean checkout to GDS, the whole `signoff run` and the project's own checks, then the 850 MHz and the 900 MHz rounds, each with its `signoff run` and the own checks on its database; fails if any fails |
 | `make own-checks`, `make own-checks-850`, `make own-checks-900` | scan shift simulation, four-state reset simulation, SLVT share and utilization on each database |
