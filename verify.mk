@@ -77,3 +77,5 @@ layout-pictures:
 	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE) --out build/pictures/850.png
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_WORK)/results/asap7/mindanao_sched/eco900/6_final.gds \
 	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE) --out build/pictures/900.png
+	$(PYTHON_EXE) flow/scripts/unit_picture.py $(FLOW_WORK)/results/asap7/mindanao_sched/eco900/6_final.odb \
+	  --mark $(FLOW_WORK)/reports/asap7/mindanao_sched/eco900/5_1_round1.tsv --width 1600 --out build/pictures/900_swaps.png

@@ -162,8 +162,17 @@ The worst setup path after the round is a clock-gate enable,
 ps); the worst hold path is unchanged, ``desc_data[125]`` into admission
 slot 1 (+3.9 ps at FF). Both are in run record timing_900.
 
-.. image:: signoff_900.png
-   :alt: routing layers M2 and up of the 900 MHz grade's GDS
+.. image:: signoff_900_swaps.png
+   :alt: the grade's placed cells coloured by unit, the 128 swapped cells in black
+
+The grade's placed cells coloured by unit, as in the README's picture of
+the base, with the 128 swapped cells in black and drawn one micron larger
+than they are (``make layout-pictures`` writes it with
+``flow/scripts/unit_picture.py --mark`` from the round's list of swaps):
+most lie in the reorder (orange), around the queue-head fill logic, the
+rest in the ready queue (green) and the context state (blue).
+``runs/signoff_900.png`` is the picture of the routing layers, which the
+swaps do not change.
 
 Conclusion
 ----------

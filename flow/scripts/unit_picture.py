@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Draws the placed instances of a database coloured by their top-level unit, as a PNG."""
+"""Draws the placed instances of a database coloured by their top-level unit, as a PNG.
+
+With --mark, the instances named in the first column of a tab-separated file
+(a header line first, as in an ECO round's list of swaps) are drawn in black
+and enlarged by about one micron, so that single cells show at this scale."""
 
 import argparse
 import pathlib
@@ -18,13 +22,18 @@ COLOURS = {
     "u_reorder": 0xff7f0e,
     "u_csr": 0x9467bd,
     "top": 0x7f7f7f,
+    "marked": 0x000000,
 }
 
 
-def dump(database, listing):
+def dump(database, listing, marked=None):
     # runs inside openroad -python
     import odb
 
+    names = set()
+    if marked:
+        lines = open(marked).read().splitlines()[1:]
+        names = {line.split("\t")[0] for line in lines if line.strip()}
     db = odb.dbDatabase.create()
     odb.read_db(db, str(database))
     block = db.getChip().getBlock()
@@ -41,7 +50,14 @@ def dump(database, listing):
             else:
                 unit = name.split("/")[0] if "/" in name else "top"
             box = inst.getBBox()
+            if name in names:
+                grow = db.getTech().getDbUnitsPerMicron()
+                out.write(f"marked {box.xMin() - grow} {box.yMin() - grow} {box.xMax() + grow} {box.yMax() + grow}\n")
+                names.discard(name)
+                continue
             out.write(f"{unit} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+        if names:
+            raise SystemExit(f"unit_picture: {len(names)} marked instances not in the database, first {sorted(names)[0]}")
 
 
 def draw(listing, picture, width):
@@ -88,14 +104,17 @@ def main():
     parser.add_argument("--out", type=pathlib.Path)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--dump", type=pathlib.Path, help="write the instance listing only (inside openroad)")
+    parser.add_argument("--mark", type=pathlib.Path, help="tab-separated file whose first column names instances to mark")
     args = parser.parse_args()
     if args.dump:
-        dump(args.database, args.dump)
+        dump(args.database, args.dump, args.mark)
         return
     with tempfile.TemporaryDirectory() as folder:
         listing = pathlib.Path(folder) / "instances.txt"
-        subprocess.run(["openroad", "-python", "-no_splash", "-exit", __file__, str(args.database), "--dump", str(listing)],
-                       check=True, stdout=subprocess.DEVNULL)
+        command = ["openroad", "-python", "-no_splash", "-exit", __file__, str(args.database), "--dump", str(listing)]
+        if args.mark:
+            command += ["--mark", str(args.mark.resolve())]
+        subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
         if not listing.exists():
             sys.exit("unit_picture: openroad wrote no instance listing")
         draw(listing, args.out, args.width)
