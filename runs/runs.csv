@@ -41,3 +41,6 @@ signoff_release_clean_850,4699eb6 (same make signoff: eco850 round 1 on signoff_
 histogram_900,28d8f8c with the 900 MHz constraints (analysis of signoff_release_clean's base database),timing analysis only,-52.4,-1764.5,11.7,,,,58420,87 endpoints fail at SS (76 in the reorder; 73 from fill_queue[5] and fill_queue[7]); none at TT; 632 cells on up to 50 failing paths per endpoint: 167 RVT; 222 LVT; 241 SLVT; 2 macros
 timing_view_900,28d8f8c with eco/eco900.tcl (base database at 1.1111 ns),timing analysis only,-52.4,-1764.5,2.1,,,,58420,rounds' view against sign-off's (--only slack on the base): setup SS -52.4/-52.4; TT 170.1/172.6; FF 242.2/243.4; hold SS 11.7/11.7; TT 8.2/8.2; FF 2.1/3.9; differences only on port paths (one reference register for three corners)
 signoff_900,bc879d5 (eco900 round 1 on signoff_release_clean's routed base),sign-off at 1.1111 ns,5.1,0,3.9,0,0,9049.8,58420,SIGNOFF PASS 29 passed; round 1: 128 Vt swaps (0.22% of cells) and nothing added; removed or moved; no net rerouted; SLVT 15.6%; own checks pass; power 93.2 mW; IR 2.03% VSS
+signoff_release_1_1,ab632a3 (clean clone and empty build folder: one make signoff 12111 s),sign-off,56.0,0,3.9,0,0,9049.8,58420,SIGNOFF PASS 28 passed; own checks pass; every database MD5-identical to release 1.0's (signoff_release_clean); runs/signoff.csv written as committed
+signoff_release_1_1_850,ab632a3 (same make signoff: eco850 round 1),sign-off at 1.1765 ns,13.0,0,5.0,0,0,,58420,SIGNOFF PASS 29 passed; own checks pass; databases MD5-identical to release 1.0's
+signoff_release_1_1_900,ab632a3 (same make signoff: eco900 round 1),sign-off at 1.1111 ns,5.1,0,3.9,0,0,,58420,SIGNOFF PASS 29 passed; 128 Vt swaps (0.22%); own checks pass; databases and swap list MD5-identical to signoff_900's

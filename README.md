@@ -18,13 +18,17 @@ index-table SRAMs, ready queue (green), reorder (orange) toward the east
 pins, SRAMs in dark grey, clock tree and repair buffers in grey. The grey
 oval in the south-west is the context state's gated clock subtrees.
 
-**Status: all three revisions are signed off.** The 900 MHz grade (release
-1.1) signed off in run signoff_900: one round of 128 Vt swaps (0.22% of the
-base's cells) on the released base, setup +5.1 ps at SS, hold +3.9 ps at
-FF (commit bc879d5, in the build folder of run signoff_release_clean).
-The clean-checkout `make signoff` of release 1.1, which rebuilds and signs
-off all three, is described in the release 1.1 section below. Release 1.0,
-the base and the 850 MHz grade: run signoff_release_clean, a clean clone
+**Status: all three revisions are signed off, and one `make signoff` from a
+clean checkout reproduces them (release 1.1).** Run signoff_release_1_1: a
+clean clone of commit ab632a3 with an empty build folder, one `make
+signoff`, 3 h 22 min, ended `SIGNOFF PASS` for the base (28 checks), the
+850 MHz grade and the 900 MHz grade (29 checks each), with the own checks
+passing on all three databases, and wrote `runs/signoff.csv` as committed.
+Every database is byte for byte that of the earlier runs, so the figures
+below hold for it. The 900 MHz grade is one round of 128 Vt swaps (0.22% of
+the base's cells) on the released base: setup +5.1 ps at SS, hold +3.9 ps
+at FF (run signoff_900). Release 1.0, the base and the 850 MHz grade: run
+signoff_release_clean, a clean clone
 of commit 4699eb6 with an empty build folder, one `make signoff`, 3 h 37 min,
 ended `SIGNOFF PASS` for the 820 MHz base (28 checks) and for the 850 MHz
 grade (29 checks), with the project's own checks passing on both databases,
@@ -143,6 +147,10 @@ Closed:
 - The project's own checks, each seen to fail on a bad input, run under
   `make signoff` on all three databases.
 
+- Release 1.1: one `make signoff` from a clean checkout of commit ab632a3
+  (run signoff_release_1_1, 3 h 22 min): `SIGNOFF PASS` for all three
+  revisions, own checks passing, the same databases as before (MD5), and
+  `make handoff` on it writes the same views.
 - One `make signoff` from a clean checkout of commit 4699eb6, end to end
   (run signoff_release_clean, 3 h 37 min): `SIGNOFF PASS` for both
   revisions, own checks passing, the same databases as the signed-off runs
@@ -194,18 +202,34 @@ Open:
   the pictures extended to it; the testbench and its cases are locked and
   unchanged. The base and the 850 MHz grade, their RTL, scripts,
   constraints and configurations are as in release 1.0.
+- Commit: the commit of this README. The flow, constraints and sign-off
+  configurations are those of commit ab632a3; later commits add the
+  `eco900-selftest` target, the `--mark` option of the unit picture,
+  documents and run records.
 - Figures: the 900 MHz figures above come from run signoff_900 (commit
-  bc879d5, flow files as in ab632a3), the others from release 1.0's runs.
+  bc879d5, flow files as in ab632a3), the others from release 1.0's runs;
+  the release run below reproduces all of them.
 - Reproduction: one `make signoff` from a clean checkout of ab632a3 with an
-  empty build folder was started; its result is not yet recorded here, so
-  release 1.1 is not yet shown to reproduce from a clean checkout.
+  empty build folder (run signoff_release_1_1, 12,111 s) ends `SIGNOFF PASS
+  mindanao_sched: 28 passed`, `SIGNOFF PASS mindanao_sched_850: 29 passed`
+  and `SIGNOFF PASS mindanao_sched_900: 29 passed`, the own checks pass on
+  the three databases, and `runs/signoff.csv` (`--record`) is written as
+  committed. The base's and the 850 MHz grade's databases equal those of
+  release 1.0, and the 900 MHz grade's those of run signoff_900, byte for
+  byte.
+- Hand-off views: `make handoff` after `make signoff` writes
+  `build/handoff/base`, `build/handoff/850` and `build/handoff/900`;
+  built from the release run as well (7 min 49 s), with the read-back check
+  passing on each and the same LEF, netlists, Liberty models, SDCs and
+  chain file as before (run record signoff_release_1_1); not committed.
+- Open: the list above.
 
 ## Release 1.0
 
-- Commit: the commit of this README. The flow, constraints and sign-off
-  configurations are those of commit 4699eb6 (and of ecdd075, where the
-  figures were first made); later commits change documents and run records
-  only.
+- Commit: 28d8f8c. The flow, constraints and sign-off configurations of
+  the base and the 850 MHz grade are those of commit 4699eb6 (and of
+  ecdd075, where the figures were first made); release 1.1 leaves them
+  unchanged and adds the 900 MHz grade beside them.
 - Reproduction: one `make signoff` from a clean checkout of 4699eb6 with an
   empty build folder (run signoff_release_clean, 13,020 s) ends `SIGNOFF
   PASS mindanao_sched: 28 passed` and `SIGNOFF PASS mindanao_sched_850: 29
@@ -275,7 +299,7 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 | `make signoff` | the base from a clean checkout to GDS, the whole `signoff run` and the project's own checks, then the 850 MHz and the 900 MHz rounds, each with its `signoff run` and the own checks on its database; fails if any fails |
 | `make own-checks`, `make own-checks-850`, `make own-checks-900` | scan shift simulation, four-state reset simulation, SLVT share and utilization on each database |
 | `make timing-excerpts` | the timing excerpts of the three sign-off runs in `runs/` |
-| `make layout-pictures` | pictures of the three revisions' GDS (layers M2 to M9) in `build/pictures` |
+| `make layout-pictures` | pictures of the three revisions' GDS (layers M2 to M9), and of the 900 MHz grade's cells with the round's swaps marked, in `build/pictures` |
 | `make handoff`, `make handoff-base`, `make handoff-850`, `make handoff-900` | the hand-off views of the three revisions, or of one, in `build/handoff/<revision>`: GDS, abstract LEF, Liberty models at SS and FF (without port driving cells or derates), netlists with and without physical cells, sign-off SPEF at SS, TT and FF, the SDC of both modes and the chain description; never starts the flow or sign-off, and fails on a missing input (run handoff_views) |
 | `make handoff-check-selftest` | the Liberty read-back check on the base's models with slow and fast swapped, which must fail |
 
