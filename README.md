@@ -33,8 +33,8 @@ of commit 4699eb6 with an empty build folder, one `make signoff`, 3 h 37 min,
 ended `SIGNOFF PASS` for the 820 MHz base (28 checks) and for the 850 MHz
 grade (29 checks), with the project's own checks passing on both databases,
 and recorded `runs/signoff.csv`. Its databases are byte for byte those of
-runs signoff_base_pass and signoff_850 (commit ecdd075; the flow has not
-changed since), and its sign-off reports differ from theirs only in times
+runs signoff_base_pass and signoff_850 (commit ecdd075; the base's and
+the 850 MHz grade's flow has not changed since), and its sign-off reports differ from theirs only in times
 and paths, so the figures below hold for it. The base: detailed routing is
 bounded at 24 rounds and a reroute stage clears what is left; a post-route
 repair stage (`make repair`) balances the port registers' clock arrival by
@@ -42,8 +42,10 @@ Vt swaps on the clock tree, splits nets over the slew limit by load,
 repairs hold, reroutes the touched nets and renames an inner net that bore
 a port's name. The 850 MHz grade is round 1 on the base's routed database:
 55 cells resized, 0.09% of the base's instances. The frozen base for the
-850 MHz change is the routed database of signoff_base_pass, which that run
-rebuilds. Commits after 4699eb6 change documents and run records only.
+850 MHz and 900 MHz changes is the routed database of signoff_base_pass,
+which each release run rebuilds. Commits after 4699eb6 leave the base's
+and the 850 MHz grade's flow unchanged; the 900 MHz flow is that of
+ab632a3, and commits after it change no flow input.
 The targets table names the run of each figure: signoff_base_pass unless a
 row names another (run record signoff_release_clean).
 
