@@ -17,7 +17,7 @@ B12_PLACED := 3_place.odb 3_place.sdc scan_chains.txt scan_chains_placed.txt clo
 
 B12_CTS_INPUTS = $(addprefix $(FLOW_RESULTS)/,$(B12_PLACED)) flow12/config.mk flow12/scripts/pre_cts.tcl \
   flow12/scripts/post_cts.tcl flow12/scripts/scan_restitch.tcl flow/scripts/pre_cts.tcl \
-  flow/scripts/clock_leaves.tcl flow/scripts/flow_report.tcl flow/scripts/wire_rc.tcl
+  flow12/scripts/clock_leaves.tcl flow/scripts/flow_report.tcl flow/scripts/wire_rc.tcl
 
 $(FLOW_STAMPS)/b12_cts.md5: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call stamp,$@,$(B12_CTS_INPUTS),libraries timing clock)
@@ -39,7 +39,8 @@ grt12: $(B12_RESULTS)/5_1_grt.odb
 
 # ---------------------------------------------------------------------------
 # Clock network by tree level: power on the sign-off workload's activity at
-# TT, insertion and slew at SS and TT (scripts/clock_power.tcl). The power
+# TT, insertion and slew at SS, TT and FF, and each SRAM's read-data setup
+# and input hold (scripts/clock_power.tcl). The power
 # session reads sign-off's run-time SRAM views and activity, the timing
 # sessions sign-off's sequential Liberty, all from the base's sign-off run
 # (CLOCK_POWER_SIGNOFF). A database without parasitics files is estimated
@@ -69,13 +70,17 @@ clock-power-$(1):
 	test -f $(2)
 	$$(eval cp_parasitics_SS := $$(if $$(filter spef,$(3)),CP_SPEF=$(CLOCK_POWER_SIGNOFF)/parasitics/SS.spef,CP_ESTIMATE=$(3)))
 	$$(eval cp_parasitics_TT := $$(if $$(filter spef,$(3)),CP_SPEF=$(CLOCK_POWER_SIGNOFF)/parasitics/TT.spef,CP_ESTIMATE=$(3)))
+	$$(eval cp_parasitics_FF := $$(if $$(filter spef,$(3)),CP_SPEF=$(CLOCK_POWER_SIGNOFF)/parasitics/FF.spef,CP_ESTIMATE=$(3)))
 	CP_MODE=power CP_ODB=$(2) $$(cp_parasitics_TT) CP_LIBS="$$(strip $$(CLOCK_POWER_LIBS_POWER))" CP_CORNER=TT \
 	  CP_ACTIVITY=$(CLOCK_POWER_SIGNOFF)/activity/activity.tcl CP_LABEL=$(1) \
 	  CP_REPORT=$(CLOCK_POWER_DIR)/$(1)_power.txt CP_POWER_TSV=$(CLOCK_POWER_DIR)/$(1)_power.tsv \
 	  $$(CLOCK_POWER_RUN) > $(CLOCK_POWER_DIR)/$(1)_power.log 2>&1
-	for corner in SS TT; do \
-	  parasitics="$$(cp_parasitics_SS)"; [ $$$$corner = TT ] && parasitics="$$(cp_parasitics_TT)"; \
-	  libs="$$(strip $$(call CLOCK_POWER_LIBS_TIMING,SS))"; [ $$$$corner = TT ] && libs="$$(strip $$(call CLOCK_POWER_LIBS_TIMING,TT))"; \
+	for corner in SS TT FF; do \
+	  case $$$$corner in \
+	    SS) parasitics="$$(cp_parasitics_SS)"; libs="$$(strip $$(call CLOCK_POWER_LIBS_TIMING,SS))";; \
+	    TT) parasitics="$$(cp_parasitics_TT)"; libs="$$(strip $$(call CLOCK_POWER_LIBS_TIMING,TT))";; \
+	    FF) parasitics="$$(cp_parasitics_FF)"; libs="$$(strip $$(call CLOCK_POWER_LIBS_TIMING,FF))";; \
+	  esac; \
 	  env CP_MODE=timing CP_ODB=$(2) $$$$parasitics CP_LIBS="$$$$libs" CP_CORNER=$$$$corner \
 	    CP_SDC=constraints/mindanao_sched_func.sdc CP_LABEL=$(1) CP_POWER_TSV=$(CLOCK_POWER_DIR)/$(1)_power.tsv \
 	    CP_REPORT=$(CLOCK_POWER_DIR)/$(1)_$$$$corner.txt CP_TABLE=$(CLOCK_POWER_DIR)/$(1)_$$$$corner.tsv \

@@ -477,5 +477,42 @@ foreach inst [lsort -command { apply {{a b} { string compare [$a getName] [$b ge
       [get_property $pin slew_max] $cp_corner]
   }
 }
+
+# each SRAM's read-data setup (worst slack through its outputs) and input
+# hold (worst hold slack at its inputs) at this corner
+foreach inst [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } [$block getInsts]] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set name [$inst getName]
+  set setup ""
+  set setup_pin ""
+  set hold ""
+  set hold_pin ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    if { [$iterm isOutputSignal] } {
+      set slack [get_property $pin slack_max]
+      if { $setup eq "" || $slack < $setup } {
+        set setup $slack
+        set setup_pin [get_full_name $pin]
+      }
+    } elseif { [$iterm isInputSignal] && ![sta::is_clock $pin] } {
+      set slack [get_property $pin slack_min]
+      if { $hold eq "" || $slack < $hold } {
+        set hold $slack
+        set hold_pin [get_full_name $pin]
+      }
+    }
+  }
+  if { $setup eq "" || $hold eq "" } {
+    error "clock_power: SRAM $name has no timed output or input"
+  }
+  cp_out [format "clock_power: SRAM %s read-data setup %.1f ps at %s, input hold %.1f ps at %s (%s)" \
+    [string map {\\ {}} $name] $setup $setup_pin $hold $hold_pin $cp_corner]
+}
 close $cp_report
 puts "clock_power: done"
