@@ -15,7 +15,7 @@ FLOW12_DIR := $(PROJECT_DIR)/flow12
 # registers as leaf drivers and no subtree or delay buffer is built below
 # them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
-  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 28 -sink_clustering_max_diameter 35 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 40
 export PRE_CTS_TCL = $(FLOW12_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW12_DIR)/scripts/post_cts.tcl

@@ -1,28 +1,13 @@
-# Base revision 1.2, after the tree: clock gates lifted by latency, SRAM
-# clocks, port budgets from the tree, timing repair
+# Base revision 1.2, after the tree: delay buffers out, SRAM clocks beside
+# their pins, port budgets from the tree, timing repair
 #
-# The base's script (flow/scripts/post_cts.tcl) with two changes: the clock
-# gates are lifted first, and the scan chains are re-stitched by the 1.2
+# The base's script (flow/scripts/post_cts.tcl) with the 1.2 changes: no
+# delay buffers, the SRAM branch buffers beside the SRAMs' clock pins,
+# ungated outlier leaves split, and the scan chains re-stitched by the 1.2
 # script, which renames the port's old net where it arises.
 set b12_base_scripts [file join [file dirname [info script]] .. .. flow scripts]
-set ::b12_sram_at_pins [expr { ![info exists ::env(B12_SRAM_AT_LEAF)] || $::env(B12_SRAM_AT_LEAF) ne "1" }]
 source [file join $b12_base_scripts flow_report.tcl]
 set block [ord::get_db_block]
-
-# Clock gates lifted by latency. The tree builder takes each gate's clock
-# pin as a sink and evens the gates' clock pins with the registers' clock
-# pins, so a register behind a gate comes a gate later than an ungated one,
-# and a leaf buffer later again where the gate drives leaf buffers. Each
-# gate's clock pin moves up the tree to the ancestor net that brings its
-# registers nearest the ungated registers' mean.
-proc b12_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
 
 proc b12_is_buffer { inst } {
   set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
@@ -38,273 +23,31 @@ proc b12_input_net { inst } {
   return "NULL"
 }
 
-# The port net: the tree builder's wire repair leaves a chain of small
-# buffers from the west-edge pin to the root, about 100 ps at TT in the
-# trials. One strong buffer beside the pin drives the wire to the root.
-proc b12_single_load { net } {
+# The tree builder evens its two trees at their clock pins with delay
+# buffers in series ahead of the register tree. A gate that drives its
+# registers is faster than a loaded leaf buffer, so with them the ungated
+# registers came about 45 ps after the gated ones at SS. They are taken out.
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if { ![string match delaybuf* [$inst getName]] || ![b12_is_buffer $inst] } {
+    continue
+  }
+  set input [b12_input_net $inst]
+  set output [[$inst getFirstOutput] getNet]
   set loads {}
-  foreach iterm [$net getITerms] {
+  foreach iterm [$output getITerms] {
     if { [$iterm isInputSignal] } {
       lappend loads $iterm
     }
   }
-  return [expr { [llength $loads] == 1 ? [lindex $loads 0] : "" }]
-}
-if { ![info exists ::env(B12_PORT_BUFFER)] || $::env(B12_PORT_BUFFER) ne "" } {
-  set port_cell [expr { [info exists ::env(B12_PORT_BUFFER)] ? $::env(B12_PORT_BUFFER) : "BUFx16f_ASAP7_75t_L" }]
-  foreach port_name {core_clk} {
-    set bterm [$block findBTerm $port_name]
-    set port_net [$bterm getNet]
-    set chain {}
-    set net $port_net
-    while { 1 } {
-      set load [b12_single_load $net]
-      if { $load eq "" || ![b12_is_buffer [$load getInst]] } {
-        break
-      }
-      lappend chain [$load getInst]
-      set net [[[$load getInst] getFirstOutput] getNet]
-    }
-    if { [llength $chain] == 0 } {
-      error "post_cts (1.2): no buffer on the port net of $port_name"
-    }
-    set root_net $net
-    set removed_nets {}
-    foreach inst $chain {
-      set output [[$inst getFirstOutput] getNet]
-      odb::dbInst_destroy $inst
-      if { $output ne $root_net } {
-        odb::dbNet_destroy $output
-      }
-    }
-    set master [[ord::get_db] findMaster $port_cell]
-    set buffer [odb::dbInst_create $block $master ${port_name}_port_buffer]
-    foreach term [$buffer getITerms] {
-      if { [$term isInputSignal] } {
-        $term connect $port_net
-      } elseif { [$term isOutputSignal] } {
-        $term connect $root_net
-      }
-    }
-    set pin_box [$bterm getBBox]
-    set core [$block getCoreArea]
-    set x [expr { max([$core xMin], min([$pin_box xMin], [$core xMax] - [$master getWidth])) }]
-    set y [expr { max([$core yMin], min([$pin_box yMin], [$core yMax] - [$master getHeight])) }]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "post_cts (1.2): [llength $chain] buffers on the $port_name port net replaced by one $port_cell beside the pin"
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm connect $input
   }
-}
-
-# The tree builder evens its two trees at their roots with delay buffers in
-# series ahead of the register tree. They are taken out, and the lift below
-# evens the gates with the ungated registers instead.
-set delay_buffers 0
-if { ![info exists ::env(B12_KEEP_DELAY_BUFFERS)] || $::env(B12_KEEP_DELAY_BUFFERS) ne "1" } {
-  foreach inst [$block getInsts] {
-    if { ![string match delaybuf* [$inst getName]] || ![b12_is_buffer $inst] } {
-      continue
-    }
-    set input [b12_input_net $inst]
-    set output [[$inst getFirstOutput] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
-    odb::dbInst_destroy $inst
-    foreach iterm $loads {
-      $iterm connect $input
-    }
-    odb::dbNet_destroy $output
-    incr delay_buffers
-  }
+  odb::dbNet_destroy $output
+  incr delay_buffers
 }
 puts "post_cts (1.2): $delay_buffers delay buffers taken out"
-
-# Each gate is lifted to the ancestor net of its clock pin at which the mean
-# arrival at its registers comes nearest the mean of the ungated registers of
-# its clock, at the slow corner, and by at most B12_GATE_LIFT_MAX levels.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-if { [info commands ::clock_arrival::at_vertex] eq "" } {
-  source /opt/signoff/sdc.tcl
-}
-sta::worst_slack_cmd max
-set b12_lift_max [expr { [info exists ::env(B12_GATE_LIFT_MAX)] && $::env(B12_GATE_LIFT_MAX) ne "" ? $::env(B12_GATE_LIFT_MAX) : 3 }]
-
-proc b12_arrival { iterm } {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set latest ""
-  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-    dict for {corner seconds} $corners {
-      if { $latest eq "" || $seconds > $latest } {
-        set latest $seconds
-      }
-    }
-  }
-  return $latest
-}
-
-proc b12_is_gate { inst } {
-  return [string match ICG* [[$inst getMaster] getName]]
-}
-
-# register clock pins below a net, through buffers, and whether a gate
-# stands above them
-proc b12_registers_below { net } {
-  set found {}
-  set nets [list $net]
-  while { [llength $nets] } {
-    set nets [lassign $nets current]
-    if { $current eq "NULL" } {
-      continue
-    }
-    foreach iterm [$current getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [$inst isBlock] || [b12_is_gate $inst] || [string match clkload* [$inst getName]] } {
-        continue
-      }
-      if { [b12_is_buffer $inst] } {
-        if { [$inst getFirstOutput] ne "NULL" } {
-          lappend nets [[$inst getFirstOutput] getNet]
-        }
-      } else {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
-}
-
-proc b12_root_of { net } {
-  while { 1 } {
-    set driver [b12_driver $net]
-    if { $driver eq "NULL" || ![b12_is_buffer $driver] } {
-      return $net
-    }
-    set net [b12_input_net $driver]
-  }
-}
-
-set gates {}
-foreach inst [$block getInsts] {
-  if { [b12_is_gate $inst] } {
-    lappend gates $inst
-  }
-}
-
-# target: mean arrival of the ungated registers under each root
-set targets [dict create]
-foreach gate $gates {
-  set root [b12_root_of [[$gate findITerm CLK] getNet]]
-  if { [dict exists $targets [$root getName]] } {
-    continue
-  }
-  set times {}
-  foreach iterm [b12_registers_below $root] {
-    set time [b12_arrival $iterm]
-    if { $time ne "" } {
-      lappend times $time
-    }
-  }
-  if { [llength $times] == 0 } {
-    error "post_cts (1.2): no ungated register below [$root getName]"
-  }
-  dict set targets [$root getName] [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-  puts [format "post_cts (1.2): %d ungated registers below %s, mean arrival %.1f ps" [llength $times] \
-    [$root getName] [expr { [dict get $targets [$root getName]] * 1e12 }]]
-}
-
-set lifted 0
-set levels_moved 0
-set choices {}
-foreach gate $gates {
-  set clock_pin [$gate findITerm CLK]
-  set target [dict get $targets [[b12_root_of [$clock_pin getNet]] getName]]
-  set registers [b12_registers_below [[$gate findITerm GCLK] getNet]]
-  set times [lmap iterm $registers { b12_arrival $iterm }]
-  set here [b12_arrival $clock_pin]
-  if { [llength $times] == 0 || $here eq "" } {
-    error "post_cts (1.2): gate [$gate getName] has no timed register or clock pin"
-  }
-  set below [expr { [tcl::mathop::+ {*}$times] / [llength $times] - $here }]
-
-  set net [$clock_pin getNet]
-  set best_net $net
-  set best_level 0
-  set best_error [expr { abs($here + $below - $target) }]
-  set level 0
-  while { $level < $b12_lift_max } {
-    set driver [b12_driver $net]
-    if { $driver eq "NULL" || ![b12_is_buffer $driver] } {
-      break
-    }
-    set input_pin ""
-    foreach iterm [$driver getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-        set input_pin $iterm
-      }
-    }
-    set net [$input_pin getNet]
-    incr level
-    set error [expr { abs([b12_arrival $input_pin] + $below - $target) }]
-    if { $error < $best_error } {
-      set best_error $error
-      set best_net $net
-      set best_level $level
-    }
-  }
-  lappend choices $best_level
-  if { $best_level > 0 } {
-    $clock_pin disconnect
-    $clock_pin connect $best_net
-    incr lifted
-    incr levels_moved $best_level
-  }
-}
-set histogram [dict create]
-foreach level $choices {
-  dict incr histogram $level
-}
-puts "post_cts (1.2): gates by levels lifted: [join [lmap level [lsort -integer [dict keys $histogram]] { string cat $level ": " [dict get $histogram $level] }] {, }]"
-
-# buffers left driving nothing
-set removed 0
-set again 1
-while { $again } {
-  set again 0
-  foreach inst [$block getInsts] {
-    if { ![b12_is_buffer $inst] } {
-      continue
-    }
-    set out [$inst getFirstOutput]
-    if { $out eq "NULL" } {
-      continue
-    }
-    set net [$out getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 } {
-      continue
-    }
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        incr loads
-      }
-    }
-    if { $loads == 0 } {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-      set again 1
-    }
-  }
-}
-puts "post_cts (1.2): $lifted clock gates lifted by $levels_moved levels in all; $removed tree buffers left without a load removed"
 
 # Register tree leaves: nets below a clock net, through buffers only, that
 # reach flop clock pins. Clock gates are no leaves, since their flops sit a
@@ -350,13 +93,12 @@ proc clock_leaf_drivers { root } {
 }
 
 # SRAM clocks on the register tree. Each SRAM gets a buffer of the leaf
-# driver's size beside the nearest leaf driver, fed from the same net, so
-# that it sees the registers' latency. Hanging the pins on the leaf itself
-# would add 50 fF to a leaf and slow its registers' edges. A buffer beside
-# the SRAM's pins instead stretched the upper tree net to it: the operand
-# SRAMs' clock then came 70 ps after the registers' mean at the tree and
-# 150 ps at global routing, and hold at their 50 ps read-address check could
-# not be repaired within the setup margin.
+# driver's size fed from the net that feeds the nearest ungated leaf driver,
+# so that it sees the registers' latency, and the buffer stands beside the
+# SRAM's clock pins. Beside the leaf driver instead, up to 34 um away, it
+# left 134 ps of slew at the pins at TT in the tree trials, against 39 ps
+# here, with at least 220 ps of read-data setup at SS and 10 ps of input
+# hold at FF on every SRAM at global routing.
 set leaves [dict create]
 set index 0
 foreach entry $::sram_clock_pins {
@@ -406,14 +148,8 @@ foreach entry $::sram_clock_pins {
       }
     }
     set dbu [$block getDbUnitsPerMicron]
-    if { $::b12_sram_at_pins } {
-      # beside the SRAM's clock pins, outside its west edge
-      set macro_box [$inst getBBox]
-      $buffer setLocation [expr { [$macro_box xMin] - [$master getWidth] - 2 * $dbu }] $pin_y
-    } else {
-      lassign [$leaf_inst getLocation] leaf_x leaf_y
-      $buffer setLocation [expr { $leaf_x + [$master getWidth] }] $leaf_y
-    }
+    set macro_box [$inst getBBox]
+    $buffer setLocation [expr { [$macro_box xMin] - [$master getWidth] - 2 * $dbu }] $pin_y
     $buffer setPlacementStatus PLACED
     set sram_buffer($inst_name) $net
     puts [format "post_cts: %s on sram_clock_buffer_%d (%s), fed like %s at %.1f um" $inst_name $index \

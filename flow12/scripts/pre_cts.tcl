@@ -12,8 +12,7 @@ source [file join [file dirname [info script]] .. .. flow scripts pre_cts.tcl]
 # itself, as a leaf driver: it is sized by its load, and a gate with more
 # registers than a leaf holds gets leaf buffers of its own below it, made
 # here. The tree builder then builds the register tree of each clock port
-# only (its -clk_nets), so that nothing is built or balanced below a gate;
-# post_cts.tcl lifts each gate to the level of the leaf drivers.
+# only (its -clk_nets), so that nothing is built or balanced below a gate.
 
 proc b12_setting { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
@@ -34,7 +33,7 @@ set b12_big_gate_cell [b12_setting B12_BIG_GATE_CELL ICGx5_ASAP7_75t_R]
 # first trial an ICGx2 drove eight context registers over 48 x 26 um and
 # reached 149 ps at TT. Registers spread wider than the span bound get leaf
 # buffers in groups of at most the group span.
-set b12_gate_span [expr { [b12_setting B12_GATE_SPAN 25] * $dbu }]
+set b12_gate_span [expr { [b12_setting B12_GATE_SPAN 30] * $dbu }]
 set b12_group_span [expr { [b12_setting B12_GATE_GROUP_SPAN 20] * $dbu }]
 
 
@@ -61,7 +60,7 @@ proc b12_centre { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-set b12_gate_fanout [b12_setting B12_GATE_FANOUT 3]
+set b12_gate_fanout [b12_setting B12_GATE_FANOUT 6]
 set b12_trunk_cell [b12_setting B12_GATE_TRUNK_CELL BUFx12_ASAP7_75t_L]
 set sized [dict create]
 set split_gates 0
