@@ -103,6 +103,9 @@ $(eval $(call clock_power_rule,base12-grt,$(B12_RESULTS)/5_1_grt.odb,global_rout
 
 B12_ECO_SCRIPT ?= flow12/scripts/eco.tcl
 B12_SWAP_SCRIPT ?= flow12/scripts/vt_swap.tcl
+B12_STAGE_ENV = FLOW12_REPAIR_SDC=$(CURDIR)/flow/mindanao_sched_flow.sdc \
+  ECO900_LIBS_SS="$(strip $(call eco900_libs,SS))" ECO900_LIBS_TT="$(strip $(call eco900_libs,TT))" \
+  ECO900_LIBS_FF="$(strip $(call eco900_libs,FF))"
 
 $(FLOW_STAMPS)/b12_route.md5: $(B12_RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$@,$(B12_RESULTS)/5_1_grt.odb flow/scripts/route_clean.tcl,libraries timing routing)
@@ -114,12 +117,14 @@ $(B12_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/b12_route.md5
 	$(ORFS12) do-5_3_fillcell do-5_route.sdc
 
 $(FLOW_STAMPS)/b12_repair.md5: $(B12_RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$@,$(B12_RESULTS)/5_3_fillcell.odb $(B12_ECO_SCRIPT) flow/scripts/flow_report.tcl,libraries timing routing)
+	$(call stamp,$@,$(B12_RESULTS)/5_3_fillcell.odb $(B12_ECO_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
+	  flow/mindanao_sched_flow.sdc constraints/mindanao_sched_func.sdc constraints/mindanao_sched_shift.sdc \
+	  flow/scripts/flow_report.tcl $(ECO900_SEQ_LIBS),libraries timing routing)
 
-$(B12_RESULTS)/5_3_repair.odb: $(FLOW_STAMPS)/b12_repair.md5
+$(B12_RESULTS)/5_3_repair.odb: $(FLOW_STAMPS)/b12_repair.md5 $(ECO900_SEQ_LIBS)
 	rm -f $(B12_RESULTS)/5_3_repair_access_nets.txt $@
 	for attempt in 1 2 3; do \
-	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_3_repair \
+	  $(B12_STAGE_ENV) ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_3_repair \
 	    $(ORFS12) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/$(B12_ECO_SCRIPT) \
 	    RUN_LOG_NAME_STEM=5_3_repair && break; \
 	  grep -q 'pins without access point' $(B12_LOGS)/5_3_repair.log || exit 1; \
@@ -127,10 +132,12 @@ $(B12_RESULTS)/5_3_repair.odb: $(FLOW_STAMPS)/b12_repair.md5
 	test -f $@
 
 $(FLOW_STAMPS)/b12_swap.md5: $(B12_RESULTS)/5_3_repair.odb FORCE
-	$(call stamp,$@,$(B12_RESULTS)/5_3_repair.odb $(B12_SWAP_SCRIPT),libraries timing routing)
+	$(call stamp,$@,$(B12_RESULTS)/5_3_repair.odb $(B12_SWAP_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
+	  flow/mindanao_sched_flow.sdc constraints/mindanao_sched_func.sdc constraints/mindanao_sched_shift.sdc \
+	  $(ECO900_SEQ_LIBS),libraries timing routing)
 
-$(B12_RESULTS)/5_route.odb: $(FLOW_STAMPS)/b12_swap.md5
-	VT_SWAP_INPUT=5_3_repair.odb VT_SWAP_OUTPUT=5_route \
+$(B12_RESULTS)/5_route.odb: $(FLOW_STAMPS)/b12_swap.md5 $(ECO900_SEQ_LIBS)
+	$(B12_STAGE_ENV) VT_SWAP_INPUT=5_3_repair.odb VT_SWAP_OUTPUT=5_route \
 	  $(ORFS12) run RUN_SCRIPT=$(CURDIR)/$(B12_SWAP_SCRIPT) RUN_LOG_NAME_STEM=5_4_vt_swap
 
 $(FLOW_STAMPS)/b12_final.md5: $(B12_RESULTS)/5_route.odb FORCE

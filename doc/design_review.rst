@@ -134,3 +134,101 @@ the specification, and the test or run that covers it.
      - Both edges of each reset are synchronized, and the one registered
        signal drives the synchronous resets and the output gating.
      - every bench run checks that the handshake outputs change only at a clock edge; ``test=reset_core`` and ``test=reset_both``
+
+Clock tree of base revision 1.2
+-------------------------------
+
+The clock tree of revision 1.2 changes the clock architecture, so its plan
+(Mindanao-SCHED design plan, section "Clock tree of base revision 1.2") was
+read against the released base's tree, broken down by level (run record
+clock_power_base), before the trials of run record clock_tree_trials. The
+rows name the trial or check that covers each finding. A first run of the
+tree stage (trial t1 in that record) was made before these rows were
+written, to see how the tree builder treats clock gates once their subtrees
+are no longer built, and it is recorded with the rest. The rows were
+then extended as the trials answered them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A gate drives its registers itself, but they lie far apart. The
+       context-state entries put eight registers over up to 48 x 26 um, and
+       an ICGx2 then reaches about 150 ps of clock-pin slew at TT against
+       the 60 ps bar.
+     - high
+     - A gate whose registers spread over more than 30 um (width plus
+       height), or that has more than 16, drives leaf buffers, each for a
+       group of at most 16 registers within the group span.
+     - trials t1 (149 ps) and t3 onward (worst register clock-pin slew at
+       TT in each trial's table)
+   * - C2
+     - The tree builder takes every clock-gate clock pin as a macro sink and
+       builds a tree of its own for them, evened with the register tree at
+       the gates' clock pins by delay buffers ahead of the register tree. A
+       register behind a gate would then come a gate later than an ungated
+       one, and a leaf buffer later again where the gate drives leaves.
+     - high
+     - Measured before fixing: a gate at its own small load is faster than
+       a loaded leaf buffer, so the directly driven registers came 28 ps
+       before the ungated ones (trial t4). Lifting gates up their tree, by
+       count or by latency, widened the spread (t3, t6, t8, t10), because a
+       lifted gate hangs on a long upper net. The builder's two delay
+       buffers are taken out instead, and no gate is lifted.
+     - trials t3 to t13 (registers' arrival by the kind of clock driver,
+       spread and hold buffers at the tree and at global routing); t13:
+       spread 159.0 ps, 1,925 hold buffers
+   * - C3
+     - A lifted gate joins an upper net of the gates' tree, which then drives
+       several gates far apart: an upper net reached 97 ps of slew at TT in
+       trial t1 and 167 ps in trial t2, and the whole subtree below it is
+       late.
+     - medium
+     - No gate is lifted (row C2).
+     - top-tree output slew in every trial's table
+   * - C4
+     - Three gates (the ready-queue matrix, the issue register and the
+       admission decision) are open in 98% of the workload's cycles, and six
+       counter gates in 49%. Their subtrees are a full-rate clock, so their
+       leaf buffers cost as much as ungated leaves.
+     - medium
+     - Their leaf buffers are the smaller BUFx6f, sized for slew, not the
+       base's BUFx16f. Whether those registers need a gate at all is for the
+       RTL, which this revision does not change.
+     - clock power by level in each trial; listed as an open item
+   * - C5
+     - Without the base's 82 delay buffers nothing evens the register tree
+       against the gates' tree except the builder's own balancing at its two
+       roots.
+     - medium
+     - Equal delay by construction (row C2): a gate and a leaf buffer are
+       both one cell above their registers. The builder's two delay buffers
+       at the register tree's root are taken out, since they put the
+       ungated registers after the gated ones.
+     - spread and hold-buffer count at the tree and at global routing in
+       every trial (t9 with them: 180.3 ps; t13 without: 159.0 ps)
+   * - C6
+     - The SRAM clock buffers hang beside the nearest ungated leaf driver.
+       With fewer or larger leaves that driver lies farther from the SRAM,
+       and its clock pins see a long wire (134 ps of slew at TT on the
+       writeback link SRAMs at global routing in trial t7).
+     - medium
+     - The branch buffer stands beside the SRAM's clock pins, fed from the
+       net that feeds the nearest ungated leaf. Each SRAM's read-data setup
+       and input hold are reported with it; a branch one level higher would
+       be taken only where the read-data setup calls for it.
+     - trials t8 to t13: SRAM slew 39 to 41 ps at TT, at least 281 ps of
+       read-data setup at SS and 9.6 ps of input hold at FF (t13)
+   * - C7
+     - Trials measured with the workload's activity by pin name leave new
+       clock buffers without a figure of their own.
+     - low
+     - Unnamed pins take the activity that the timer propagates from their
+       driver, and the script prints how many pins took each kind.
+     - the power session of scripts/clock_power.tcl in every trial

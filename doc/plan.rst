@@ -349,3 +349,87 @@ The static drop must stay within 3% on each rail, counting 1.2 mW for each
 SRAM. The grid is frozen for the ECO, so it is sized for 850 MHz activity
 with leakage at the SLVT cap, and the base aims at 2.8%. The 900 MHz grade
 reads 2.03% on the same grid (run signoff_900).
+
+Clock tree of base revision 1.2
+-------------------------------
+
+Revision 1.2 of the base keeps the RTL, the floorplan and the placement of
+revision 1.1 and rebuilds the clock tree for power. In 1.1 the clock network
+takes 6.8 mW of the 17.4 mW that is not SRAM, two thirds of it at full rate
+above the clock gates: 203 top-tree buffers, 190 ungated leaves and 82
+delay buffers that even the ungated registers with the gated ones, which
+sit three cells deeper (run record clock_power_base). In 1.2 every register
+sits one cell below the tree, behind either a leaf buffer or a clock gate,
+and nothing is added only to delay.
+
+Structure
+~~~~~~~~~
+
+``core_clk`` enters on the west edge, and the flow buffers the port net to
+the tree's root with three BUFx6f. The tree builder builds two H-trees from
+the root, both splitting along x first, the strip's long axis:
+
+* the register tree over the 3,012 ungated registers, in leaf clusters of
+  up to 28 registers within 35 um, each on a BUFx12;
+* the gate tree over the 593 clock-gate clock pins, in clusters of up to
+  eight gates within 40 um.
+
+Each gate stands at the centroid of its registers and drives them itself.
+A gate with at most 16 registers within 30 um (width plus height) drives
+them directly and is sized by their number: ICGx2 up to four, ICGx3 up to
+eight, ICGx4 up to 16. A gate with more registers, or with registers spread
+wider, is an ICGx5 that drives BUFx6f leaf buffers, each for at most 16
+registers within 20 um, and a gate with more than six leaves drives them
+through BUFx12 buffers, six leaves each. The tree builder builds nothing
+below a gate. It evens its two trees at their sinks with two delay buffers
+ahead of the register tree, and these are taken out after the tree is
+built: a gate at its own small load is faster than a loaded leaf buffer, so
+the ungated registers come out level with the gated ones without them
+(trials t9 and t13 in run record clock_tree_trials).
+
+The twelve SRAMs keep their own branch: their clock pins are taken off the
+tree before it is built, and each SRAM gets a BUFx12 beside its clock pins,
+fed from the net that feeds the nearest ungated leaf driver, so that it is
+clocked with the registers. With these arrivals every SRAM keeps at least
+281 ps of read-data setup at SS and 9.6 ps of input hold at FF at global
+routing (trial t13), so no SRAM is moved to another level. Ungated leaves
+that the builder leaves wider than 45 um are split like the gates' leaves.
+The tree cells are LVT, the gates RVT, as in 1.1.
+
+Insertion and spread
+~~~~~~~~~~~~~~~~~~~~
+
+The budget at SS follows the stages of the strip, with cell delays at their
+loads and wire lengths from the 306 x 76 um outline, as the trials measured
+them at global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Wire
+     - Delay at SS
+   * - port net, west pin to the root
+     - three BUFx6f
+     - about 120 um along x
+     - about 130 ps
+   * - H-tree of either tree
+     - four to five BUFx12 levels
+     - 54, 12, 28 and 6 um segments
+     - about 200 ps
+   * - leaf driver (BUFx12, or a gate)
+     - one
+     - up to 35 um
+     - about 60 ps
+   * - registers' mean
+     -
+     -
+     - about 390 ps
+
+The 1.1 tree reads 458 ps at SS with six BUFx16f in series at its root.
+The spread comes from three offsets: a directly driven gate against a
+loaded leaf buffer (about 25 ps), a gate with leaves against one without
+(about 40 ps), and a register's distance from its leaf driver. It stays
+within 1.1's 163.6 ps at SS. The mean target of 380 ps needs the H-tree or
+the port net about 10 ps faster than the trials measured.
