@@ -152,3 +152,20 @@ route12: $(B12_RESULTS)/5_3_fillcell.odb
 repair12: $(B12_RESULTS)/5_3_repair.odb
 swap12: $(B12_RESULTS)/5_route.odb
 final12: $(B12_RESULTS)/6_final.gds
+
+# The power session refuses a missing activity file and one that names no
+# pin of the database, rather than reading the default activity.
+.PHONY: clock-power-selftest
+clock-power-selftest:
+	mkdir -p $(CLOCK_POWER_DIR)
+	echo 'set "::so::activity(no_such_pin)" {1e9 0.5}' > $(CLOCK_POWER_DIR)/selftest_activity.tcl
+	for activity in $(CLOCK_POWER_DIR)/no_such_file.tcl $(CLOCK_POWER_DIR)/selftest_activity.tcl; do \
+	  if CP_MODE=power CP_ODB=$(FLOW_RESULTS)/3_place.odb CP_ESTIMATE=placement \
+	    CP_LIBS="$(strip $(CLOCK_POWER_LIBS_POWER))" CP_CORNER=TT CP_ACTIVITY=$$activity \
+	    CP_REPORT=$(CLOCK_POWER_DIR)/selftest.txt CP_POWER_TSV=$(CLOCK_POWER_DIR)/selftest.tsv \
+	    $(CLOCK_POWER_RUN) > $(CLOCK_POWER_DIR)/selftest.log 2>&1; then \
+	    echo "clock-power-selftest: FAIL, $$activity was accepted"; exit 1; \
+	  fi; \
+	  grep -h 'Error: .*clock_power' $(CLOCK_POWER_DIR)/selftest.log; \
+	done
+	@echo "clock-power-selftest: both bad activity files refused"
