@@ -169,3 +169,22 @@ clock-power-selftest:
 	  grep -h 'Error: .*clock_power' $(CLOCK_POWER_DIR)/selftest.log; \
 	done
 	@echo "clock-power-selftest: both bad activity files refused"
+
+# ---------------------------------------------------------------------------
+# sign-off of base 1.2 and the project's own checks on it; the chains are
+# those that the 1.2 tree stage re-stitched
+
+.PHONY: own-checks-12 signoff-12
+own-checks-12:
+	$(MAKE) --no-print-directory -f base12.mk scan-shift xcheck slvt-share utilization utilization-floorplan \
+	  OWN_ODB=$(B12_RESULTS)/6_final.odb OWN_CHAINS=$(B12_RESULTS)/scan_chains.txt OWN_TAG=base12
+
+signoff-12: final12
+	status=0; \
+	signoff run signoff/mindanao_sched_12.toml --out build/signoff/mindanao_sched_12 -j 8 || status=1; \
+	$(MAKE) --no-print-directory -f base12.mk own-checks-12 || status=1; \
+	exit $$status
+
+# clock power of the signed-off base 1.2, from its own sign-off run:
+# make -f base12.mk clock-power-base12 CLOCK_POWER_SIGNOFF=build/signoff/mindanao_sched_12
+$(eval $(call clock_power_rule,base12,build/signoff/mindanao_sched_12/layout/final.odb,spef))
