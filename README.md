@@ -49,6 +49,36 @@ ab632a3, and commits after it change no flow input.
 The targets table names the run of each figure: signoff_base_pass unless a
 row names another (run record signoff_release_clean).
 
+## Base revision 1.2 (in progress)
+
+Revision 1.2 of the 820 MHz base rebuilds the clock tree for power on the
+same RTL, floorplan and placement. It is built by its own flow variant
+(`flow12/`, `make -f base12.mk`), beside release 1.1's flow, which is
+unchanged, so `make signoff` still signs off release 1.1. In 1.2 every
+clock gate drives its registers itself as a leaf driver, sized by its load,
+or through BUFx6f leaves where its registers are many or spread; the tree
+builder builds only the register tree and the gates' tree, and its delay
+buffers are taken out; the SRAM branch buffers stand beside the SRAM clock
+pins (doc/plan.rst, section "Clock tree of base revision 1.2"; design
+review rows C1 to C7).
+
+| Figure, estimates at global routing | 1.1 | 1.2 |
+|---|---|---|
+| clock network, workload at TT | 7.10 mW | 4.81 mW |
+| combinational group | 5.58 mW | 5.40 mW |
+| mean register arrival at SS / spread | 468.7 / 141.4 ps | 385.6 / 157.0 ps |
+| register / SRAM clock-pin slew at TT | 57.1 / 100.6 ps | 45.7 / 39.1 ps |
+| hold buffers at the tree | 2,404 | 1,745 |
+
+Figures from run records clock_power_base (the released base's clock by
+level: 6.8 mW, of it 2.2 mW top tree, 1.9 mW ungated leaves, 0.8 mW delay
+buffers) and clock_tree_trials (thirteen trials at the tree and global
+routing, then base 1.2's own tree and global routing, commit c17d488). The
+repair and Vt-swap stages of 1.2 time the block as the 900 MHz rounds do
+and report sign-off's figures from one session per corner (run record
+stage_view_base12). Base 1.2 has not been routed to sign-off yet, and its
+850 and 900 MHz grades and release 1.2 are not made.
+
 ## RTL freeze
 
 The RTL was frozen at commit be33d5b with `READY_DEPTH` 32. After it only
@@ -164,8 +194,11 @@ Open:
   tree stage's re-stitch (`scan_restitch.tcl`); it is renamed after routing,
   not where it arises. A rename in the re-stitch was tried on the tree stage
   alone: it removes the clash and changes nothing but the net's name (run
-  record restitch_name_trial). It is not applied, so that the flow stays
-  the one that was signed off; routing and sign-off with it were not run.
+  record restitch_name_trial). It is not applied to release 1.1's flow, so
+  that the flow stays the one that was signed off. Base 1.2's re-stitch
+  renames it where it arises (its tree stage logs `inner net scan_out[0]
+  renamed scan_out_0_inner`); routing and sign-off with it have not run
+  yet.
 - The port registers' early arrival comes from the tree builder's uneven
   top tree (SLVT and LVT branches); the repair stage corrects it by Vt
   swaps rather than by rebuilding the tree. Register clock-pin slew at TT
@@ -194,6 +227,22 @@ Open:
 - The context state's gated clock subtrees (about three BUFx16f for every
   eight flops) were left as the tree builder makes them; they make the
   south-west corner the densest of the block.
+- Base revision 1.2 (clock tree for power) is built to global routing
+  only. There its mean register arrival at SS reads 385.6 ps against the
+  job's 380 ps target (the base fell 10.7 ps from global routing to
+  sign-off), and its 900 MHz histogram at SS shows 128 failing endpoints at
+  -48.6 ps against the routed 1.1 base's 87 at -52.4 ps (run record
+  clock_tree_trials). Its repair stage sources the flow's constraints so
+  that shift hold is repaired; that change has not run yet (run record
+  stage_view_base12).
+- Three clock gates (ready-queue matrix, issue register, admission
+  decision) are open in 98% of the workload's cycles, and the 3,012
+  ungated registers' clock pins take about 0.9 mW at TT. Whether those
+  registers need a gate, or the others one, is for the RTL, which the clock
+  job does not change (run record clock_power_base).
+- The trials' power uses release 1.1's sign-off activity, matched by pin
+  name; pins that a trial added take the activity the timer propagates.
+  Base 1.2's own sign-off will measure it on its own simulation.
 
 ## Release 1.1
 
@@ -304,6 +353,10 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 | `make layout-pictures` | pictures of the three revisions' GDS (layers M2 to M9), and of the 900 MHz grade's cells with the round's swaps marked, in `build/pictures` |
 | `make handoff`, `make handoff-base`, `make handoff-850`, `make handoff-900` | the hand-off views of the three revisions, or of one, in `build/handoff/<revision>`: GDS, abstract LEF, Liberty models at SS and FF (without port driving cells or derates), netlists with and without physical cells, sign-off SPEF at SS, TT and FF, the SDC of both modes and the chain description; never starts the flow or sign-off, and fails on a missing input (run handoff_views) |
 | `make handoff-check-selftest` | the Liberty read-back check on the base's models with slow and fast swapped, which must fail |
+| `make -f base12.mk cts12`, `grt12`, `route12`, `repair12`, `swap12`, `final12` | base revision 1.2 by stage in flow variant `base12`, from the base's placed database (`make place`) |
+| `make -f base12.mk signoff-12`, `own-checks-12` | base 1.2 to GDS, `signoff run signoff/mindanao_sched_12.toml` and the own checks on it |
+| `make -f base12.mk clock-power-base`, `clock-power-base-cts`, `clock-power-base-grt`, `clock-power-base12-cts`, `clock-power-base12-grt` | the clock network by tree level (power at TT on the sign-off workload's activity, insertion and slew at SS, TT and FF, each SRAM's read-data setup and input hold) of the released base at sign-off, tree and global routing, and of base 1.2 at its tree and global routing |
+| `make -f base12.mk clock-power-selftest` | the clock power script on two bad activity files, which it must refuse |
 
 `build/` may be a link to a scratch disk. CI runs `.ci/run`, which installs
 its Debian packages and calls `make ci`.
