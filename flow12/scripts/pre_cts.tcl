@@ -109,9 +109,12 @@ foreach inst [$block getInsts] {
     set members [lrange $order [expr { $group * $count / $groups }] [expr { ($group + 1) * $count / $groups - 1 }]]
     set cx [expr { round([tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])) }]
     set cy [expr { round([tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double([llength $members])) }]
+    # New names keep no brackets: a flat name with [n] in it is read as a bus
+    # bit against the parasitics, and sign-off found 1,737 such leaf nets of
+    # the first base 1.2 run without parasitics.
     set name "[$inst getName]_leaf_$group"
-    set buffer [odb::dbInst_create $block $master [string map {/ _ \\ {}} $name]]
-    set leaf_net [odb::dbNet_create $block "[string map {/ _ \\ {}} $name]_net"]
+    set buffer [odb::dbInst_create $block $master [string map {/ _ \\ {} [ _ ] _} $name]]
+    set leaf_net [odb::dbNet_create $block "[string map {/ _ \\ {} [ _ ] _} $name]_net"]
     $leaf_net setSigType CLOCK
     foreach term [$buffer getITerms] {
       if { [$term isInputSignal] } {
@@ -140,7 +143,7 @@ foreach inst [$block getInsts] {
       set members [lrange $gate_leaves [expr { $set_index * $groups / $sets }] [expr { ($set_index + 1) * $groups / $sets - 1 }]]
       set cx [expr { round([tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])) }]
       set cy [expr { round([tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double([llength $members])) }]
-      set name [string map {/ _ \\ {}} "[$inst getName]_trunk_$set_index"]
+      set name [string map {/ _ \\ {} [ _ ] _} "[$inst getName]_trunk_$set_index"]
       set trunk [odb::dbInst_create $block $trunk_master $name]
       set trunk_net [odb::dbNet_create $block "${name}_net"]
       $trunk_net setSigType CLOCK
