@@ -44,3 +44,9 @@ signoff_900,bc879d5 (eco900 round 1 on signoff_release_clean's routed base),sign
 signoff_release_1_1,ab632a3 (clean clone and empty build folder: one make signoff 12111 s),sign-off,56.0,0,3.9,0,0,9049.8,58420,SIGNOFF PASS 28 passed; own checks pass; every database MD5-identical to release 1.0's (signoff_release_clean); runs/signoff.csv written as committed
 signoff_release_1_1_850,ab632a3 (same make signoff: eco850 round 1),sign-off at 1.1765 ns,13.0,0,5.0,0,0,,58420,SIGNOFF PASS 29 passed; own checks pass; databases MD5-identical to release 1.0's
 signoff_release_1_1_900,ab632a3 (same make signoff: eco900 round 1),sign-off at 1.1111 ns,5.1,0,3.9,0,0,,58420,SIGNOFF PASS 29 passed; 128 Vt swaps (0.22%); own checks pass; databases and swap list MD5-identical to signoff_900's
+clock_power_base,release 1.1 (ab632a3) sign-off database and files,sign-off database measured,,,,,,,,clock network 6.788 mW at TT by level: top tree 2.200; ungated leaves 1.880; gated leaves 1.007; delay buffers 0.772; mean 458.0 ps and spread 163.6 ps at SS as sign-off reads
+clock_tree_t7,70a318a settings of t7,global routing,,,,0,,,,tree trial: clock 4.67 mW; mean 395.2 ps and spread 153.3 ps at SS; register slew 68.8 ps at TT; 1999 hold buffers; 900 MHz histogram 121 failing at -41.6 ps
+clock_tree_t13,70a318a settings of t13,global routing,,,,0,,,,tree trial: clock 4.83 mW; mean 405.6 ps (port buffer) and spread 159.0 ps at SS; register slew 46.2 ps; SRAM slew 40.5 ps; 1925 hold buffers; 900 MHz 185 failing at -50.5 ps
+base12_grt,c17d488,global routing,,,,0,,,,base 1.2 tree: clock 4.81 mW against 7.10 for 1.1 at the same stage; mean 385.6 ps; spread 157.0 ps; slews 45.7 and 39.1 ps; 1745 hold buffers; 900 MHz 128 failing at -48.6 ps
+stage_view_base12,8bed0a0 stages on a copy of release 1.1's routed base,repair and Vt swap,56.0,0,5.0,,0,,,one-corner views equal sign-off's figures; shift hold -3.09 ps at FF left by the functional-only repair session
+base12_first_route,8bed0a0,sign-off,68.2,0,-10.7,0,0,8495.4,56675,SIGNOFF FAIL (parasitics: 1737 bracketed leaf nets unmatched; power and ir blocked); figures from a renamed copy; clock 4.55 mW; mean 372.6 ps; spread 152.4 ps; own checks pass

@@ -76,8 +76,21 @@ buffers) and clock_tree_trials (thirteen trials at the tree and global
 routing, then base 1.2's own tree and global routing, commit c17d488). The
 repair and Vt-swap stages of 1.2 time the block as the 900 MHz rounds do
 and report sign-off's figures from one session per corner (run record
-stage_view_base12). Base 1.2 has not been routed to sign-off yet, and its
-850 and 900 MHz grades and release 1.2 are not made.
+stage_view_base12).
+
+The first base 1.2 run to GDS (run record base12_first_route, commit
+8bed0a0) routed clean in seven rounds and 31 minutes (1.1: 24 rounds, 85
+minutes), and its own checks pass, but sign-off failed: 1,737 leaf nets
+that the 1.2 tree stage named with brackets have no parasitics, which
+stopped sign-off's power and drop steps and hid four hold misses (down to
+-10.7 ps at SS) from the repair stage. On a copy with those nets renamed,
+sign-off reads setup +68.2 ps at SS, a mean register arrival of 372.6 ps at
+SS, a spread of 152.4 ps, 51.0 ps from the mean at the port registers and
+46.5 ps of clock-pin slew at TT; the project's script reads the clock
+network at 4.55 mW against 1.1's 6.79 mW. The tree stage now names those
+nets without brackets (commit cae031d), and base 1.2 is being made again
+from the tree stage. It is not signed off, and its 850 and 900 MHz grades
+and release 1.2 are not made.
 
 ## RTL freeze
 
@@ -227,14 +240,17 @@ Open:
 - The context state's gated clock subtrees (about three BUFx16f for every
   eight flops) were left as the tree builder makes them; they make the
   south-west corner the densest of the block.
-- Base revision 1.2 (clock tree for power) is built to global routing
-  only. There its mean register arrival at SS reads 385.6 ps against the
-  job's 380 ps target (the base fell 10.7 ps from global routing to
-  sign-off), and its 900 MHz histogram at SS shows 128 failing endpoints at
-  -48.6 ps against the routed 1.1 base's 87 at -52.4 ps (run record
-  clock_tree_trials). Its repair stage sources the flow's constraints so
-  that shift hold is repaired; that change has not run yet (run record
-  stage_view_base12).
+- Base revision 1.2 (clock tree for power) is not signed off. Its first
+  run failed sign-off on unmatched parasitics of bracketed leaf-net names
+  (fixed in the tree stage, not yet run again), and on that run's renamed
+  copy hold misses by up to 10.7 ps at SS in four endpoints (run record
+  base12_first_route). The repair stage now sources the flow's constraints
+  so that shift hold is repaired; that has run once, on the first run,
+  whose leaf nets it timed without wire (run record stage_view_base12).
+  The 900 MHz histogram of its tree at global routing shows 128 failing
+  endpoints at -48.6 ps against the routed 1.1 base's 87 at -52.4 ps (run
+  record clock_tree_trials). The repair stage still swaps eight leaf
+  buffers of the issue register's gate for its port registers.
 - Three clock gates (ready-queue matrix, issue register, admission
   decision) are open in 98% of the workload's cycles, and the 3,012
   ungated registers' clock pins take about 0.9 mW at TT. Whether those
