@@ -425,11 +425,12 @@ them at global routing:
    * - registers' mean
      -
      -
-     - about 390 ps
+     - about 375 to 390 ps
 
 The 1.1 tree reads 458 ps at SS with six BUFx16f in series at its root.
 The spread comes from three offsets: a directly driven gate against a
 loaded leaf buffer (about 25 ps), a gate with leaves against one without
 (about 40 ps), and a register's distance from its leaf driver. It stays
-within 1.1's 163.6 ps at SS. The mean target of 380 ps needs the H-tree or
-the port net about 10 ps faster than the trials measured.
+within 1.1's 163.6 ps at SS. At global routing base 1.2 read a mean of
+385.6 ps and a spread of 157.0 ps; sign-off read 372.6 ps and 152.4 ps on
+its first routed run (run record base12_first_route).
