@@ -103,7 +103,11 @@ $(eval $(call clock_power_rule,base12-grt,$(B12_RESULTS)/5_1_grt.odb,global_rout
 
 B12_ECO_SCRIPT ?= flow12/scripts/eco.tcl
 B12_SWAP_SCRIPT ?= flow12/scripts/vt_swap.tcl
-B12_STAGE_ENV = FLOW12_REPAIR_SDC=$(CURDIR)/flow/mindanao_sched_flow.sdc \
+# Hold is repaired to 8 ps in the repairing session, whose three corners
+# share one reference register and read port paths up to 2.6 ps from
+# sign-off's (run record stage_view_base12), so that sign-off reads the
+# job's +5 ps at FF.
+B12_STAGE_ENV = FLOW12_REPAIR_SDC=$(CURDIR)/flow/mindanao_sched_flow.sdc ECO_HOLD_MARGIN=8 \
   ECO900_LIBS_SS="$(strip $(call eco900_libs,SS))" ECO900_LIBS_TT="$(strip $(call eco900_libs,TT))" \
   ECO900_LIBS_FF="$(strip $(call eco900_libs,FF))"
 
@@ -117,7 +121,7 @@ $(B12_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/b12_route.md5
 	$(ORFS12) do-5_3_fillcell do-5_route.sdc
 
 $(FLOW_STAMPS)/b12_repair.md5: $(B12_RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$@,$(B12_RESULTS)/5_3_fillcell.odb $(B12_ECO_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
+	$(call stamp,$@,$(B12_RESULTS)/5_3_fillcell.odb base12.mk $(B12_ECO_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
 	  flow/mindanao_sched_flow.sdc constraints/mindanao_sched_func.sdc constraints/mindanao_sched_shift.sdc \
 	  flow/scripts/flow_report.tcl $(ECO900_SEQ_LIBS),libraries timing routing)
 
@@ -132,7 +136,7 @@ $(B12_RESULTS)/5_3_repair.odb: $(FLOW_STAMPS)/b12_repair.md5 $(ECO900_SEQ_LIBS)
 	test -f $@
 
 $(FLOW_STAMPS)/b12_swap.md5: $(B12_RESULTS)/5_3_repair.odb FORCE
-	$(call stamp,$@,$(B12_RESULTS)/5_3_repair.odb $(B12_SWAP_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
+	$(call stamp,$@,$(B12_RESULTS)/5_3_repair.odb base12.mk $(B12_SWAP_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
 	  flow/mindanao_sched_flow.sdc constraints/mindanao_sched_func.sdc constraints/mindanao_sched_shift.sdc \
 	  $(ECO900_SEQ_LIBS),libraries timing routing)
 
