@@ -88,8 +88,9 @@ sign-off reads setup +68.2 ps at SS, a mean register arrival of 372.6 ps at
 SS, a spread of 152.4 ps, 51.0 ps from the mean at the port registers and
 46.5 ps of clock-pin slew at TT; the project's script reads the clock
 network at 4.55 mW against 1.1's 6.79 mW. The tree stage now names those
-nets without brackets (commit cae031d), and base 1.2 is being made again
-from the tree stage. It is not signed off, and its 850 and 900 MHz grades
+nets without brackets (commit cae031d), and base 1.2 was made again with
+it through detailed routing, which again ended clean after seven rounds;
+its repair, final report and sign-off have not run. It is not signed off, and its 850 and 900 MHz grades
 and release 1.2 are not made.
 
 ## RTL freeze
