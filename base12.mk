@@ -101,15 +101,9 @@ $(eval $(call clock_power_rule,base12-grt,$(B12_RESULTS)/5_1_grt.odb,global_rout
 # routing, repair, Vt swaps and the final database, as the base's stages
 # (Makefile) with the 1.2 repair and swap scripts
 
-B12_ECO_SCRIPT ?= flow12/scripts/eco.tcl
-B12_SWAP_SCRIPT ?= flow12/scripts/vt_swap.tcl
-# Hold is repaired to 8 ps in the repairing session, whose three corners
-# share one reference register and read port paths up to 2.6 ps from
-# sign-off's (run record stage_view_base12), so that sign-off reads the
-# job's +5 ps at FF.
-B12_STAGE_ENV = FLOW12_REPAIR_SDC=$(CURDIR)/flow/mindanao_sched_flow.sdc ECO_HOLD_MARGIN=8 \
-  ECO900_LIBS_SS="$(strip $(call eco900_libs,SS))" ECO900_LIBS_TT="$(strip $(call eco900_libs,TT))" \
-  ECO900_LIBS_FF="$(strip $(call eco900_libs,FF))"
+# The repair and swap stages' scripts and settings (flow12/stages.mk), whose
+# stamps read that file rather than this one
+include flow12/stages.mk
 
 $(FLOW_STAMPS)/b12_route.md5: $(B12_RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$@,$(B12_RESULTS)/5_1_grt.odb flow/scripts/route_clean.tcl,libraries timing routing)
@@ -121,7 +115,7 @@ $(B12_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/b12_route.md5
 	$(ORFS12) do-5_3_fillcell do-5_route.sdc
 
 $(FLOW_STAMPS)/b12_repair.md5: $(B12_RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$@,$(B12_RESULTS)/5_3_fillcell.odb base12.mk $(B12_ECO_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
+	$(call stamp,$@,$(B12_RESULTS)/5_3_fillcell.odb flow12/stages.mk $(B12_ECO_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
 	  flow/mindanao_sched_flow.sdc constraints/mindanao_sched_func.sdc constraints/mindanao_sched_shift.sdc \
 	  flow/scripts/flow_report.tcl $(ECO900_SEQ_LIBS),libraries timing routing)
 
@@ -136,7 +130,7 @@ $(B12_RESULTS)/5_3_repair.odb: $(FLOW_STAMPS)/b12_repair.md5 $(ECO900_SEQ_LIBS)
 	test -f $@
 
 $(FLOW_STAMPS)/b12_swap.md5: $(B12_RESULTS)/5_3_repair.odb FORCE
-	$(call stamp,$@,$(B12_RESULTS)/5_3_repair.odb base12.mk $(B12_SWAP_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
+	$(call stamp,$@,$(B12_RESULTS)/5_3_repair.odb flow12/stages.mk $(B12_SWAP_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
 	  flow/mindanao_sched_flow.sdc constraints/mindanao_sched_func.sdc constraints/mindanao_sched_shift.sdc \
 	  $(ECO900_SEQ_LIBS),libraries timing routing)
 
@@ -185,10 +179,13 @@ own-checks-12:
 
 signoff-12: final12
 	status=0; \
-	signoff run signoff/mindanao_sched_12.toml --out build/signoff/mindanao_sched_12 -j 8 || status=1; \
+	signoff run signoff/mindanao_sched_12.toml --out build/signoff/mindanao_sched_12 -j 8 $(SIGNOFF12_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f base12.mk own-checks-12 || status=1; \
 	exit $$status
 
 # clock power of the signed-off base 1.2, from its own sign-off run:
 # make -f base12.mk clock-power-base12 CLOCK_POWER_SIGNOFF=build/signoff/mindanao_sched_12
 $(eval $(call clock_power_rule,base12,build/signoff/mindanao_sched_12/layout/final.odb,spef))
+
+# the 850 and 900 MHz grades on base 1.2, their sign-off and hand-off
+include flow12/grades.mk
