@@ -4,19 +4,32 @@ HANDOFF_REVISIONS ?= base 850 900
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_THREADS ?= 2
 
-# inputs of each revision
-HANDOFF_RESULTS_base ?= $(FLOW_RESULTS)
-HANDOFF_SIGNOFF_base ?= $(CURDIR)/build/signoff/mindanao_sched
+# inputs of each revision: release 1.2's base 1.2 and its two grades
+# (base12.mk, flow12/grades.mk); 'make handoff-11' writes release 1.1's from
+# its databases and sign-off runs into build/handoff11
+HANDOFF_RESULTS_base ?= $(FLOW_WORK)/results/asap7/mindanao_sched/base12
+HANDOFF_SIGNOFF_base ?= $(CURDIR)/build/signoff/mindanao_sched_12
 HANDOFF_FUNC_SDC_base ?= $(CURDIR)/constraints/mindanao_sched_func.sdc
-HANDOFF_RESULTS_850 ?= $(FLOW_WORK)/results/asap7/mindanao_sched/eco850
-HANDOFF_SIGNOFF_850 ?= $(CURDIR)/build/signoff/mindanao_sched_850
+HANDOFF_RESULTS_850 ?= $(FLOW_WORK)/results/asap7/mindanao_sched/eco850_12
+HANDOFF_SIGNOFF_850 ?= $(CURDIR)/build/signoff/mindanao_sched_850_12
 HANDOFF_FUNC_SDC_850 ?= $(CURDIR)/constraints/mindanao_sched_func_850.sdc
-HANDOFF_RESULTS_900 ?= $(FLOW_WORK)/results/asap7/mindanao_sched/eco900
-HANDOFF_SIGNOFF_900 ?= $(CURDIR)/build/signoff/mindanao_sched_900
+HANDOFF_RESULTS_900 ?= $(FLOW_WORK)/results/asap7/mindanao_sched/eco900_12
+HANDOFF_SIGNOFF_900 ?= $(CURDIR)/build/signoff/mindanao_sched_900_12
 HANDOFF_FUNC_SDC_900 ?= $(CURDIR)/constraints/mindanao_sched_func_900.sdc
 HANDOFF_SHIFT_SDC ?= $(CURDIR)/constraints/mindanao_sched_shift.sdc
-# All three revisions share the base's scan chains.
-HANDOFF_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+# All three revisions share the base's scan chains, which the 1.2 tree stage
+# re-stitched.
+HANDOFF_CHAINS ?= $(HANDOFF_RESULTS_base)/scan_chains.txt
+
+.PHONY: handoff-11
+handoff-11:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(CURDIR)/build/handoff11 \
+	  HANDOFF_RESULTS_base=$(FLOW_RESULTS) HANDOFF_SIGNOFF_base=$(CURDIR)/build/signoff/mindanao_sched \
+	  HANDOFF_RESULTS_850=$(FLOW_WORK)/results/asap7/mindanao_sched/eco850 \
+	  HANDOFF_SIGNOFF_850=$(CURDIR)/build/signoff/mindanao_sched_850 \
+	  HANDOFF_RESULTS_900=$(FLOW_WORK)/results/asap7/mindanao_sched/eco900 \
+	  HANDOFF_SIGNOFF_900=$(CURDIR)/build/signoff/mindanao_sched_900 \
+	  HANDOFF_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
 
 # Liberty as sign-off's timing sessions read it at one corner. The
 # sequential files are the revision's sign-off copies, whose clock gates pass

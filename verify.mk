@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/mindanao_sched.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: bench coverage mutants mutant-proofs model ci signoff
+.PHONY: bench coverage mutants mutant-proofs model ci signoff signoff-11
 
 # testbench, coverage and mutants on the RTL
 bench:
@@ -38,9 +38,17 @@ ci:
 	cat build/signoff_ci.log
 	tail -n 1 build/signoff_ci.log | grep -q '^SIGNOFF PARTIAL'
 
-# The whole sign-off: the base flow to GDS and the 850 and 900 MHz rounds on
-# it, then for each revision the command and the project's own checks
-signoff: final
+# The whole sign-off of release 1.2: base revision 1.2 to GDS (the base
+# flow's synthesis, floorplan and placement, then the 1.2 tree and stages of
+# base12.mk) and the 850 and 900 MHz rounds on it (flow12/grades.mk), then
+# for each revision the command with --record and the project's own checks.
+signoff:
+	$(MAKE) --no-print-directory -f base12.mk signoff-all-12 SIGNOFF12_FLAGS=--record
+
+# Release 1.1's sign-off, as it was: the base flow to GDS and the 850 and
+# 900 MHz rounds on it, then for each revision the command and the project's
+# own checks. Its flow files are those of release 1.1.
+signoff-11: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mindanao_sched -j 8 --record || status=1; \
 	$(MAKE) own-checks || status=1; \
