@@ -5,12 +5,12 @@ HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_THREADS ?= 2
 
 # inputs of each revision: release 1.2's base 1.2 and its two grades
-# (base12.mk, flow12/grades.mk); 'make handoff-11' writes release 1.1's from
+# (base12.mk, flow12/grades.mk; the 850 MHz grade is base 1.2's database); 'make handoff-11' writes release 1.1's from
 # its databases and sign-off runs into build/handoff11
 HANDOFF_RESULTS_base ?= $(FLOW_WORK)/results/asap7/mindanao_sched/base12
 HANDOFF_SIGNOFF_base ?= $(CURDIR)/build/signoff/mindanao_sched_12
 HANDOFF_FUNC_SDC_base ?= $(CURDIR)/constraints/mindanao_sched_func.sdc
-HANDOFF_RESULTS_850 ?= $(FLOW_WORK)/results/asap7/mindanao_sched/eco850_12
+HANDOFF_RESULTS_850 ?= $(FLOW_WORK)/results/asap7/mindanao_sched/base12
 HANDOFF_SIGNOFF_850 ?= $(CURDIR)/build/signoff/mindanao_sched_850_12
 HANDOFF_FUNC_SDC_850 ?= $(CURDIR)/constraints/mindanao_sched_func_850.sdc
 HANDOFF_RESULTS_900 ?= $(FLOW_WORK)/results/asap7/mindanao_sched/eco900_12

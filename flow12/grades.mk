@@ -1,13 +1,17 @@
 # Mindanao-SCHED revision 1.2: the 850 and 900 MHz grades on base 1.2
 #
-# Included by base12.mk. Each grade is a timing ECO on base 1.2's routed
-# database (base12/5_route.odb, the database that base 1.2's final stage
-# reads), in a flow variant of its own (eco850_12, eco900_12), under the
-# rules of the grades of revision 1.1: the netlist function, scan chains,
-# macros, pins and the M8 and M9 grid stay, at most 5% of the base's cells
-# are touched, SLVT stays within 35%, and hold is met.
+# Included by base12.mk. The 900 MHz grade is a timing ECO on base 1.2's
+# routed database (base12/5_route.odb, the database that base 1.2's final
+# stage reads), in a flow variant of its own (eco900_12), under the rules of
+# the grades of revision 1.1: the netlist function, scan chains, macros, pins
+# and the M8 and M9 grid stay, at most 5% of the base's cells are touched,
+# SLVT stays within 35%, and hold is met. The 850 MHz grade is base 1.2's
+# own database: its round (make -f base12.mk eco850-12, the same round with
+# the 850 MHz constraints) swapped nothing, since base 1.2 meets 1.1765 ns
+# (run record signoff_850_12), so sign-off and the own checks run on base
+# 1.2's final database with the 850 MHz configuration.
 #
-# Round 1 of each grade is the 900 MHz round script of revision 1.1
+# Round 1 of a grade is the 900 MHz round script of revision 1.1
 # (eco/round1_900_vt.tcl) with the grade's constraints: Vt swaps only, timed
 # as sign-off times (the database's own extraction, the constraints sourced
 # after it, sign-off's sequential Liberty). A swap that takes a cell's hold
@@ -60,29 +64,42 @@ $$(G12_RESULTS_$(1))/6_final.gds: $$(G12_RESULTS_$(1))/5_1_round1.odb
 	$$(ORFS_G12_$(1)) do-finish
 	$$(ORFS_G12_$(1)) do-gds
 
-.PHONY: eco$(1)-12 own-checks-$(1)-12 signoff-$(1)-12
+.PHONY: eco$(1)-12
 eco$(1)-12: $$(G12_RESULTS_$(1))/6_final.gds
-
-# the same chains as base 1.2 and the same RTL, SLVT up to 35%
-own-checks-$(1)-12:
-	$$(MAKE) --no-print-directory -f base12.mk scan-shift xcheck slvt-share utilization \
-	  OWN_ODB=$$(G12_RESULTS_$(1))/6_final.odb OWN_CHAINS=$$(B12_RESULTS)/scan_chains.txt OWN_TAG=eco$(1)_12
-
-signoff-$(1)-12: eco$(1)-12
-	status=0; \
-	signoff run signoff/mindanao_sched_$(1)_12.toml --out build/signoff/mindanao_sched_$(1)_12 -j 8 $$(SIGNOFF12_FLAGS) || status=1; \
-	$$(MAKE) --no-print-directory -f base12.mk own-checks-$(1)-12 || status=1; \
-	exit $$$$status
 endef
 
 $(eval $(call grade12_rule,850))
 $(eval $(call grade12_rule,900))
 
+# sign-off and the own checks (the same chains as base 1.2 and the same RTL,
+# SLVT up to 35%) of each grade: the 850 MHz grade on base 1.2's final
+# database, the 900 MHz grade on its round's
+.PHONY: own-checks-850-12 own-checks-900-12 signoff-850-12 signoff-900-12
+own-checks-850-12:
+	$(MAKE) --no-print-directory -f base12.mk scan-shift xcheck slvt-share utilization \
+	  OWN_ODB=$(B12_RESULTS)/6_final.odb OWN_CHAINS=$(B12_RESULTS)/scan_chains.txt OWN_TAG=base12_850
+
+own-checks-900-12:
+	$(MAKE) --no-print-directory -f base12.mk scan-shift xcheck slvt-share utilization \
+	  OWN_ODB=$(G12_RESULTS_900)/6_final.odb OWN_CHAINS=$(B12_RESULTS)/scan_chains.txt OWN_TAG=eco900_12
+
+signoff-850-12: final12
+	status=0; \
+	signoff run signoff/mindanao_sched_850_12.toml --out build/signoff/mindanao_sched_850_12 -j 8 $(SIGNOFF12_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -f base12.mk own-checks-850-12 || status=1; \
+	exit $$status
+
+signoff-900-12: eco900-12
+	status=0; \
+	signoff run signoff/mindanao_sched_900_12.toml --out build/signoff/mindanao_sched_900_12 -j 8 $(SIGNOFF12_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -f base12.mk own-checks-900-12 || status=1; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Revision 1.2 whole: base 1.2 and both grades, each signed off and checked
 # by the own checks; SIGNOFF12_FLAGS=--record adds their rows to
 # runs/signoff.csv. Base 1.2 is built to its routed database first; then its
-# final stage and both grades' rounds run side by side (each make is told
+# final stage and the 900 MHz round run side by side (each make is told
 # with -o that the routed database is done, so that none of them checks the
 # stages before it while another runs); then the three sign-off runs and
 # own checks run one after another, since each sign-off run with --record
@@ -93,13 +110,13 @@ signoff-all-12:
 	$(MAKE) --no-print-directory -f base12.mk swap12
 	mkdir -p $(G12_LOGS)
 	pids=""; \
-	for target in final12 eco850-12 eco900-12; do \
+	for target in final12 eco900-12; do \
 	  $(MAKE) --no-print-directory -f base12.mk -o $(B12_RESULTS)/5_route.odb $$target > $(G12_LOGS)/$$target.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for target in final12 eco850-12 eco900-12; do echo "== $$target"; tail -n 20 $(G12_LOGS)/$$target.log; done; \
+	for target in final12 eco900-12; do echo "== $$target"; tail -n 20 $(G12_LOGS)/$$target.log; done; \
 	for target in signoff-12 signoff-850-12 signoff-900-12; do \
 	  $(MAKE) --no-print-directory -f base12.mk -o $(B12_RESULTS)/5_route.odb $$target || status=1; \
 	done; \

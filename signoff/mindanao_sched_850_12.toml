@@ -3,8 +3,8 @@ design = "design_850_12.json"
 
 [files]
 synth = "build/flow/results/asap7/mindanao_sched/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mindanao_sched/eco850_12/6_final.odb"
-gds = "build/flow/results/asap7/mindanao_sched/eco850_12/6_final.gds"
+odb = "build/flow/results/asap7/mindanao_sched/base12/6_final.odb"
+gds = "build/flow/results/asap7/mindanao_sched/base12/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -111,25 +111,15 @@ sources.VSS = [
   ["M9", 277.56, 56.0], ["M9", 277.56, 60.0], ["M9", 277.56, 64.0],
 ]
 
-# The 850 MHz grade of revision 1.2 is a timing ECO on the routed base
-# revision 1.2. Cells may be resized, swapped in Vt, buffered and moved, while
-# the netlist function, scan chains, macros, pins and the M8 and M9 power
-# grid stay as they are.
-[frozen]
-start = "build/flow/results/asap7/mindanao_sched/base12/6_final.odb"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
+# The 850 MHz grade of revision 1.2 is base revision 1.2's own database.
+# Base 1.2 meets 1.1765 ns without a change: the 850 MHz round (the Vt-swap
+# round of the 900 MHz grade with this grade's constraints) read +29.9 ps at
+# SS on base 1.2's routed database and swapped nothing (run record
+# signoff_850_12). There is no ECO, so there is no [frozen] start and no goal
+# on the cells an ECO touched: sign-off refuses a frozen start that is the
+# final layout itself.
 
 # 850 MHz core clock
 [[goal]]
 figure = "period_ns"
 max = 1.1765
-
-# Cells added, removed, resized and moved, as a share of the base's placed
-# cells, stay within 5%. The base's count is this run's placed cells less the
-# cells that the rounds added, plus those that they removed, so the goal
-# follows the frozen base without a number written in.
-[[goal]]
-figure = "eco_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
-max = 5.0
