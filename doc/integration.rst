@@ -13,13 +13,66 @@ Revisions
 
 The block ships in three revisions with the same outline, pins, pin order,
 macros, power grid, netlist function and scan chains, so any of them can be
-dropped into the same place in the floorplan. The 850 MHz and 900 MHz
-grades are each made by a timing ECO on the routed 820 MHz base. Each has
-one round, which only swaps cells to a faster threshold voltage and so
-keeps every footprint and wire, and each ECO may touch at most 5% of the
-base's placed cells (58,420 in run signoff_base_pass; the goal takes the
-frozen base's count from the run's own figures). The 850 MHz round swapped
-55 cells (run signoff_850), the 900 MHz round 128 (run signoff_900).
+dropped into the same place in the floorplan. Release 1.2 (the current
+one) builds them on base revision 1.2, whose clock tree was rebuilt for
+power (doc/plan.rst, "Clock tree of base revision 1.2"); release 1.1's
+three revisions, on the 1.1 base, stay buildable (below) and their figures
+are kept beside 1.2's in this document.
+
+Release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk``
+     - Flow variant
+     - Final database
+     - Built by
+     - Sign-off configuration
+   * - base 1.2
+     - 820 MHz (1.2195 ns)
+     - ``base12``
+     - ``build/flow/results/asap7/mindanao_sched/base12/6_final.odb``
+     - ``make -f base12.mk final12``
+     - ``signoff/mindanao_sched_12.toml``
+   * - 850 MHz grade
+     - 850 MHz (1.1765 ns)
+     - ``base12`` (base 1.2's database)
+     - ``build/flow/results/asap7/mindanao_sched/base12/6_final.odb``
+     - ``make -f base12.mk final12``
+     - ``signoff/mindanao_sched_850_12.toml``
+   * - 900 MHz grade
+     - 900 MHz (1.1111 ns)
+     - ``eco900_12``
+     - ``build/flow/results/asap7/mindanao_sched/eco900_12/6_final.odb``
+     - ``make -f base12.mk eco900-12``
+     - ``signoff/mindanao_sched_900_12.toml``
+
+Base 1.2 meets 850 MHz without a change (+29.9 ps at SS, run record
+signoff_grades_12): its 850 MHz round swapped nothing, so the 850 MHz
+grade of release 1.2 is base 1.2's own database, signed off with the
+850 MHz constraints. The 900 MHz grade is one round on base 1.2's routed
+database that only swaps cells to a faster threshold voltage (68 cells,
+0.12% of the base's placed cells, run signoff_900_12), so it keeps every
+footprint and wire; its configuration's frozen list compares it with base
+1.2's final database and keeps ports, logic, pins, pin order, outline and
+the M8 and M9 layers, and a goal holds the cells added, removed, resized
+and moved within 5%.
+
+``make signoff`` builds base 1.2 (the base flow's synthesis, floorplan and
+placement, then the 1.2 tree, routing, repair and Vt-swap stages of
+``base12.mk``), its final stage beside the 900 MHz round, and runs
+sign-off with ``--record`` and the project's own checks on each revision,
+into ``build/signoff/mindanao_sched_12``,
+``build/signoff/mindanao_sched_850_12`` and
+``build/signoff/mindanao_sched_900_12``, and fails if any of them fails.
+``make handoff`` then writes the views of the three revisions (see below).
+It never starts the flow or sign-off, and a revision whose database or
+sign-off run is missing fails before anything is written for it.
+
+Release 1.1 (``make signoff-11`` and ``make handoff-11`` on the same
+checkout, or ``make signoff`` on a checkout of its commit f12b68b):
 
 .. list-table::
    :header-rows: 1
@@ -49,29 +102,15 @@ frozen base's count from the run's own figures). The 850 MHz round swapped
      - ``make eco900``
      - ``signoff/mindanao_sched_900.toml``
 
-``make final`` runs the base flow through routing, the post-route repair
-stage and the Vt-swap stage on the routed block, metal fill and GDS. ``make eco850`` starts from the base's
-routed database after that stage (``5_route.odb``), runs the 850 MHz round
-(``eco/round1_vt_swap.tcl``) in the ``eco850`` variant, and then fill and
-GDS. ``make eco900`` does the same from the same database with the 900 MHz
-round (``eco/round1_900_vt.tcl``) in the ``eco900`` variant. ``make
-signoff`` builds all three and runs sign-off and the project's own checks
-on each revision, into ``build/signoff/mindanao_sched``,
-``build/signoff/mindanao_sched_850`` and
-``build/signoff/mindanao_sched_900``, and fails if any of them fails.
-``make handoff`` then writes the views of the three revisions (see below). It
-never starts the flow or sign-off, and a revision whose database or sign-off
-run is missing fails before anything is written for it.
+In release 1.1 both grades are rounds on the 1.1 base's routed database:
+the 850 MHz round swapped 55 cells (run signoff_850), the 900 MHz round 128
+(run signoff_900), against at most 5% of the base's 58,420 placed cells.
 
-The 850 MHz and 900 MHz configurations check the freeze themselves. Its frozen list compares
-the grade with the base's final database and keeps ports, logic, pins, pin
-order, outline and the M8 and M9 layers, and a goal holds the cells added,
-removed, resized and moved within 5%.
-
-The die is 306.29 x 75.60 um (run signoff_base_pass). Unless a figure
-names another run, it comes from run signoff_base_pass, the sign-off of the
-rebuilt base (commit ecdd075), which ended ``SIGNOFF PASS``. Figures of the
-850 MHz and 900 MHz grades name their run.
+The die is 306.29 x 75.60 um in every revision. Each figure below names
+its run: signoff_base12, signoff_850_12 and signoff_900_12 for release 1.2
+(reproduced by run signoff_release_1_2), signoff_base_pass, signoff_850 and
+signoff_900 for release 1.1. A figure without a run is release 1.1's base
+(run signoff_base_pass), which ended ``SIGNOFF PASS``.
 
 Neighbours
 ----------
@@ -149,49 +188,69 @@ The block has its own clock trees, so the chip sees a fixed latency from
 each clock port to the registers. The table gives the mean arrival of the
 rising edge at the register clock pins (9,892 on ``core_clk``, 83 on
 ``hclk``) and the furthest that any register at a port lies from that mean,
-which sign-off limits to 5% of the period, in run signoff_base_pass. The
-arrivals on ``core_clk`` spread over 163.6 ps at SS (sign-off's clock skew
-figure); at the slow corner the flow's report read 395 to 559 ps before the
-repair stage moved the early port registers later.
+which sign-off limits to 5% of the period. Release 1.2 (run
+signoff_base12) beside release 1.1 (run signoff_base_pass):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean (ps)
-     - Port registers from the mean (ps)
+     - 1.2 mean (ps)
+     - 1.2 port registers from the mean (ps)
+     - 1.1 mean (ps)
+     - 1.1 port registers from the mean (ps)
    * - ``core_clk``
      - SS
+     - 372.8
+     - 50.2
      - 458.0
      - 44.3
    * - ``core_clk``
      - TT
+     - 278.2
+     - 39.4
      - 343.0
      - 35.7
    * - ``core_clk``
      - FF
+     - 226.3
+     - 34.2
      - 279.9
      - 30.2
    * - ``hclk``
      - SS
+     - 128.4
+     - 19.5
      - 167.6
      - 1.1
    * - ``hclk``
      - TT
+     - 89.4
+     - 13.1
      - 118.9
      - 1.9
    * - ``hclk``
      - FF
+     - 68.2
+     - 9.4
      - 92.5
      - 2.6
 
-The same run gives identical arrivals in the shift mode. The 850 MHz round
-leaves the Vt of every cell on the clock network as it is, so the grade's
-arrivals are the base's: run signoff_850 reads the same means and 44.3 ps
-for the port registers at SS, against that grade's 58.8 ps bar. The
-900 MHz round does the same, and run signoff_900 reads the same means,
-spread (163.6 ps at SS) and 44.3 ps, against the 55.6 ps bar of 900 MHz.
+The arrivals on ``core_clk`` spread over 152.4 ps at SS in 1.2 and 163.6 ps
+in 1.1 (sign-off's clock skew figure). Each run gives identical arrivals in
+the shift mode. In 1.1 the flow's report read 395 to 559 ps at the slow
+corner before the repair stage moved the early port registers later; in
+1.2 the port registers lay within 58.7 ps of the mean before that stage
+and within 50.2 ps after it (run record signoff_base12). In 1.2 the
+``hclk`` port registers lie further from their mean than in 1.1 (19.5
+against 1.1 ps at SS), well within the 200 ps bar; the cause was not
+traced.
+
+The grades keep their base's clock network: the 1.2 grades read 1.2's
+means, spread and 50.2 ps at SS (runs signoff_850_12 and signoff_900_12,
+against bars of 58.8 and 55.6 ps), the 1.1 grades 1.1's (runs signoff_850
+and signoff_900).
 
 Port budgets
 ------------
@@ -430,6 +489,46 @@ mode's.
 In the base the ``VDD`` point lies at (303.7, 60.2) um and the ``VSS`` one
 at (299.7, 18.7) um.
 
+Release 1.2 on the same workload (the 850 MHz grade is base 1.2's
+database, so its power differs from the base's only by the period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.2 (run signoff_base12)
+     - 850 MHz grade (run signoff_850_12)
+     - 900 MHz grade (run signoff_900_12)
+   * - total power, workload at TT
+     - 83.9 mW
+     - 86.4 mW
+     - 90.5 mW
+   * - of it the 12 SRAMs
+     - 69.0 mW
+     - 70.9 mW
+     - 74.1 mW
+   * - of it the clock network
+     - 4.5 mW
+     - 4.7 mW
+     - 5.0 mW
+   * - of it leakage
+     - 1.7 mW
+     - 1.7 mW
+     - 1.7 mW
+   * - static drop, ``VDD``
+     - 1.42% (9.9 mV), worst at the index-table SRAM of way 2
+     - 1.46% (10.2 mV), same point
+     - 1.52% (10.7 mV), same point
+   * - static drop, ``VSS``
+     - 1.88% (13.2 mV), worst at bank 1 of the result store
+     - 1.94% (13.6 mV), same point
+     - 2.03% (14.2 mV), same point
+
+Base 1.2's clock network takes 2.25 mW less than 1.1's at 820 MHz; the
+sequential, combinational, SRAM and leakage groups are within 0.2 mW of
+1.1's (run record signoff_base12). The ``VDD`` point of base 1.2 lies at
+(115.6, 59.3) um.
+
 Estimates
 ---------
 
@@ -450,8 +549,13 @@ be treated with margin:
 Hand-off views
 --------------
 
-``make handoff`` writes each revision's views into ``build/handoff/base``,
-``build/handoff/850`` and ``build/handoff/900``.
+``make handoff`` writes each release 1.2 revision's views into
+``build/handoff/base``, ``build/handoff/850`` and ``build/handoff/900``
+(base 1.2, and base 1.2's database for the 850 MHz grade, so its layout,
+abstract and netlists equal the base's; its models and SDC are the
+850 MHz ones). ``make handoff-11`` writes release 1.1's into
+``build/handoff11``. Each timing model is written in a session with its
+corner alone.
 
 .. list-table::
    :header-rows: 1

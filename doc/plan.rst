@@ -434,3 +434,104 @@ loaded leaf buffer (about 25 ps), a gate with leaves against one without
 within 1.1's 163.6 ps at SS. At global routing base 1.2 read a mean of
 385.6 ps and a spread of 157.0 ps; sign-off read 372.6 ps and 152.4 ps on
 its first routed run (run record base12_first_route).
+
+Result, beside revision 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Base 1.2 signed off with this tree (run record signoff_base12; release
+1.2, run signoff_release_1_2). Clock network by level at TT on the
+workload, from ``scripts/clock_power.tcl`` on each revision's sign-off
+layout, parasitics and activity (1.1: run record clock_power_base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (``core_clk``)
+     - 1.1 cells
+     - 1.1 mW
+     - 1.2 cells
+     - 1.2 mW
+   * - root and tree delay buffers
+     - 82
+     - 0.772
+     - 0
+     - 0
+   * - top tree
+     - 203
+     - 2.200
+     - 106
+     - 1.553
+   * - leaf drivers, ungated
+     - 190
+     - 1.880
+     - 129
+     - 1.595
+   * - clock gates
+     - 592 (ICGx1)
+     - 0.193
+     - 592 (ICGx3, ICGx5)
+     - 0.251
+   * - gated subtrees
+     - 604
+     - 0.300
+     - 14
+     - 0.122
+   * - leaf drivers, gated
+     - 1,479 (BUFx16f)
+     - 1.007
+     - 1,449 (BUFx6f)
+     - 0.624
+   * - SRAM branches
+     - 12
+     - 0.307
+     - 12
+     - 0.302
+   * - port buffers, dummy loads, ``hclk``
+     - 252
+     - 0.129
+     - 97
+     - 0.088
+   * - clock network
+     - 3,414
+     - 6.788
+     - 2,399
+     - 4.534
+
+Insertion and slews from sign-off (1.1: run signoff_base_pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+     - Budget or bar
+   * - mean register arrival at SS / TT / FF
+     - 458.0 / 343.0 / 279.9 ps
+     - 372.8 / 278.2 / 226.3 ps
+     - 375 to 390 ps at SS (budget above); at most 380 ps (job)
+   * - register spread at SS
+     - 163.6 ps
+     - 152.4 ps
+     - at most 163.6 ps
+   * - port registers from the mean at SS
+     - 44.3 ps
+     - 50.2 ps
+     - 61.0 ps (5% of the period)
+   * - register clock-pin slew at TT
+     - 59.5 ps
+     - 46.5 ps
+     - 55 ps (job), 60 ps (sign-off)
+   * - SRAM clock-pin slew at TT (own script)
+     - 47.9 ps
+     - 36.9 ps
+     - 60 ps
+   * - SRAM arrivals from the register mean at SS
+     - up to +55 ps (operand SRAMs)
+     - -30.3 to +19.4 ps
+     - chosen per SRAM from its read-data setup and input hold
+
+By the registers' drivers at SS, 1.2's registers under a gate alone sit at
+336.1 ps, under an ungated leaf at 347.2 ps and under a gate's leaf
+buffers at 400.9 ps; that last offset (about 55 ps, one BUFx6f stage and
+its wire) is most of the spread, as the budget above expected.

@@ -50,3 +50,6 @@ clock_tree_t13,70a318a settings of t13,global routing,,,,0,,,,tree trial: clock 
 base12_grt,c17d488,global routing,,,,0,,,,base 1.2 tree: clock 4.81 mW against 7.10 for 1.1 at the same stage; mean 385.6 ps; spread 157.0 ps; slews 45.7 and 39.1 ps; 1745 hold buffers; 900 MHz 128 failing at -48.6 ps
 stage_view_base12,8bed0a0 stages on a copy of release 1.1's routed base,repair and Vt swap,56.0,0,5.0,,0,,,one-corner views equal sign-off's figures; shift hold -3.09 ps at FF left by the functional-only repair session
 base12_first_route,8bed0a0,sign-off,68.2,0,-10.7,0,0,8495.4,56675,SIGNOFF FAIL (parasitics: 1737 bracketed leaf nets unmatched; power and ir blocked); figures from a renamed copy; clock 4.55 mW; mean 372.6 ps; spread 152.4 ps; own checks pass
+signoff_base12,c2de990 flow (working build),sign-off,72.9,0,7.4,0,0,8497.2,56699,base 1.2: all checks pass but record (no row before a --record run); clock 4.53 mW (1.1: 6.79); power 83.9 mW against the 84.7 goal; mean 372.8 ps; spread 152.4 ps; slew 46.5 ps; own checks pass
+signoff_850_12,c2de990 flow (working build),sign-off,29.9,0,7.4,0,0,8497.2,56699,850 MHz on base 1.2's own database (the round swapped nothing); all checks pass but record; no [frozen] (sign-off refuses a start that is the final layout); 86.4 mW
+signoff_900_12,c2de990 flow (working build),sign-off,5.4,0,7.4,0,0,8497.2,56699,900 MHz round 1 on base 1.2: 68 Vt swaps (0.12%); all checks pass but record; frozen passes; 90.5 mW; SLVT 15.9%
