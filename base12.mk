@@ -114,7 +114,7 @@ $(B12_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/b12_route.md5
 	  RUN_LOG_NAME_STEM=5_2_route_clean
 	$(ORFS12) do-5_3_fillcell do-5_route.sdc
 
-$(FLOW_STAMPS)/b12_repair.md5: $(B12_RESULTS)/5_3_fillcell.odb FORCE
+$(FLOW_STAMPS)/b12_repair.md5: $(B12_RESULTS)/5_3_fillcell.odb $(ECO900_SEQ_LIBS) FORCE
 	$(call stamp,$@,$(B12_RESULTS)/5_3_fillcell.odb flow12/stages.mk $(B12_ECO_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
 	  flow/mindanao_sched_flow.sdc constraints/mindanao_sched_func.sdc constraints/mindanao_sched_shift.sdc \
 	  flow/scripts/flow_report.tcl $(ECO900_SEQ_LIBS),libraries timing routing)
@@ -129,7 +129,7 @@ $(B12_RESULTS)/5_3_repair.odb: $(FLOW_STAMPS)/b12_repair.md5 $(ECO900_SEQ_LIBS)
 	done
 	test -f $@
 
-$(FLOW_STAMPS)/b12_swap.md5: $(B12_RESULTS)/5_3_repair.odb FORCE
+$(FLOW_STAMPS)/b12_swap.md5: $(B12_RESULTS)/5_3_repair.odb $(ECO900_SEQ_LIBS) FORCE
 	$(call stamp,$@,$(B12_RESULTS)/5_3_repair.odb flow12/stages.mk $(B12_SWAP_SCRIPT) flow12/scripts/view.tcl eco/eco900.tcl \
 	  flow/mindanao_sched_flow.sdc constraints/mindanao_sched_func.sdc constraints/mindanao_sched_shift.sdc \
 	  $(ECO900_SEQ_LIBS),libraries timing routing)

@@ -98,26 +98,27 @@ signoff-900-12: eco900-12
 # ---------------------------------------------------------------------------
 # Revision 1.2 whole: base 1.2 and both grades, each signed off and checked
 # by the own checks; SIGNOFF12_FLAGS=--record adds their rows to
-# runs/signoff.csv. Base 1.2 is built to its routed database first; then its
-# final stage and the 900 MHz round run side by side (each make is told
-# with -o that the routed database is done, so that none of them checks the
-# stages before it while another runs); then the three sign-off runs and
-# own checks run one after another, since each sign-off run with --record
-# writes the same file. A failing revision does not stop the next.
+# runs/signoff.csv. Base 1.2 is built to its routed database first; then
+# base 1.2's final stage, sign-off and own checks run beside the 900 MHz
+# round (each make is told with -o that the routed database is done, so
+# that neither checks the stages before it while the other runs); then the
+# grades' sign-off runs and own checks, one after another, since each
+# sign-off run with --record writes the same file. A failing revision does
+# not stop the next.
 G12_LOGS := build/signoff12_logs
 .PHONY: signoff-all-12
 signoff-all-12:
 	$(MAKE) --no-print-directory -f base12.mk swap12
 	mkdir -p $(G12_LOGS)
 	pids=""; \
-	for target in final12 eco900-12; do \
+	for target in signoff-12 eco900-12; do \
 	  $(MAKE) --no-print-directory -f base12.mk -o $(B12_RESULTS)/5_route.odb $$target > $(G12_LOGS)/$$target.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for target in final12 eco900-12; do echo "== $$target"; tail -n 20 $(G12_LOGS)/$$target.log; done; \
-	for target in signoff-12 signoff-850-12 signoff-900-12; do \
+	for target in signoff-12 eco900-12; do echo "== $$target"; tail -n 40 $(G12_LOGS)/$$target.log; done; \
+	for target in signoff-850-12 signoff-900-12; do \
 	  $(MAKE) --no-print-directory -f base12.mk -o $(B12_RESULTS)/5_route.odb $$target || status=1; \
 	done; \
 	exit $$status
