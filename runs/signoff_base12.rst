@@ -24,8 +24,8 @@ checks. Then ``make -f base12.mk clock-power-base12
 CLOCK_POWER_SIGNOFF=build/signoff/mindanao_sched_12`` (the clock network by
 level on sign-off's parasitics and activity), ``scripts/cell_kinds.tcl`` on
 both sign-off layouts, and ``scripts/signoff_compare.py`` for the table
-below. The release 1.2 run (run record signoff_release_1_2) rebuilt all of
-it from a clean checkout with ``--record``.
+below. The release 1.2 run (run record signoff_release_1_2) rebuilds all
+of it from a clean checkout with ``--record``.
 
 Sign-off and own checks
 -----------------------
@@ -43,8 +43,7 @@ Sign-off and own checks
 The one failing item is ``record``: this configuration had no row in
 ``runs/signoff.csv``, which only a run with ``--record`` writes. Every
 other check passed, the parasitics among them (the bracket-free leaf names
-match). The release 1.2 run with ``--record`` ended ``SIGNOFF PASS`` on the
-same database (run record signoff_release_1_2).
+match).
 
 Stages
 ------
@@ -405,5 +404,7 @@ nets), orange the ungated leaf nets, blue the nets below the gates; beside
 Not run here
 ------------
 
-``--record`` (the release run has it); hand-off views (run record
-signoff_release_1_2).
+``--record`` (the release run has it). ``make handoff`` ran on the working
+build afterwards: it wrote the views of base 1.2 and both grades, and the
+read-back check passed on each (``handoff-check: PASS the fast model is
+faster than the slow one on both arcs``).

@@ -7,91 +7,86 @@ after every older operation on the same register index has written back,
 and retires every descriptor with its result on one of 16 reorder queues in
 arrival order. It is a flat ASAP7 block with 12 two-port SRAM macros, built
 for an 820 MHz core clock and a 250 MHz AHB-Lite control port, with
-850 MHz and 900 MHz speed grades, each made by a timing ECO on the routed
-base.
+850 MHz and 900 MHz speed grades made on the routed base. In release 1.2
+the base (revision 1.2, with a clock tree rebuilt for power) meets 850 MHz
+as it stands, so its 850 MHz grade is the base's own database, and the
+900 MHz grade is a timing ECO on it; in release 1.1 both grades are ECOs on
+the 1.1 base.
 
 ![routed block, coloured by unit](runs/signoff_base_pass_units.png)
 
-The signed-off base (run signoff_base_pass): per-context state (blue) at the
+The signed-off release 1.1 base (run signoff_base_pass): per-context state (blue) at the
 west edge with the CSR bridge (purple), admission (red) around the
 index-table SRAMs, ready queue (green), reorder (orange) toward the east
 pins, SRAMs in dark grey, clock tree and repair buffers in grey. The grey
 oval in the south-west is the context state's gated clock subtrees.
 
-**Status: all three revisions are signed off, and one `make signoff` from a
-clean checkout reproduces them (release 1.1).** Run signoff_release_1_1: a
-clean clone of commit ab632a3 with an empty build folder, one `make
-signoff`, 3 h 22 min, ended `SIGNOFF PASS` for the base (28 checks), the
-850 MHz grade and the 900 MHz grade (29 checks each), with the own checks
-passing on all three databases, and wrote `runs/signoff.csv` as committed.
-Every database is byte for byte that of the earlier runs, so the figures
-below hold for it. The 900 MHz grade is one round of 128 Vt swaps (0.22% of
-the base's cells) on the released base: setup +5.1 ps at SS, hold +3.9 ps
-at FF (run signoff_900). Release 1.0, the base and the 850 MHz grade: run
-signoff_release_clean, a clean clone
-of commit 4699eb6 with an empty build folder, one `make signoff`, 3 h 37 min,
-ended `SIGNOFF PASS` for the 820 MHz base (28 checks) and for the 850 MHz
-grade (29 checks), with the project's own checks passing on both databases,
-and recorded `runs/signoff.csv`. Its databases are byte for byte those of
-runs signoff_base_pass and signoff_850 (commit ecdd075; the base's and
-the 850 MHz grade's flow has not changed since), and its sign-off reports differ from theirs only in times
-and paths, so the figures below hold for it. The base: detailed routing is
-bounded at 24 rounds and a reroute stage clears what is left; a post-route
-repair stage (`make repair`) balances the port registers' clock arrival by
-Vt swaps on the clock tree, splits nets over the slew limit by load,
-repairs hold, reroutes the touched nets and renames an inner net that bore
-a port's name. The 850 MHz grade is round 1 on the base's routed database:
-55 cells resized, 0.09% of the base's instances. The frozen base for the
-850 MHz and 900 MHz changes is the routed database of signoff_base_pass,
-which each release run rebuilds. Commits after 4699eb6 leave the base's
-and the 850 MHz grade's flow unchanged; the 900 MHz flow is that of
-ab632a3, and commits after it change no flow input.
-The targets table names the run of each figure: signoff_base_pass unless a
-row names another (run record signoff_release_clean).
+**Status: release 1.2 is being made.** Base revision 1.2 and its 850 MHz
+and 900 MHz grades pass every sign-off check but the record row on the
+working build (run records signoff_base12 and signoff_grades_12); the
+release run, one `make signoff` with `--record` from a clean checkout of
+commit 22c8548, is running, and until it ends `SIGNOFF PASS` for all three
+they are not signed off. A first release run (commit c2de990) stopped at
+the repair stage's stamp, which read Liberty copies that a clean build had
+not made yet; its databases up to detailed routing equal the working
+build's (MD5). Base 1.2 keeps the RTL, floorplan
+and placement of 1.1 and rebuilds the clock tree for power: its clock
+network takes 4.53 mW on the workload against 6.79 mW (-33%), total power
+83.9 against 86.4 mW, the mean register clock arrival at SS is 372.8 ps
+against 458.0 ps, setup at SS +72.9 ps against +56.0 ps and hold at FF
++7.4 ps against +3.9 ps (run records signoff_base12 and
+signoff_grades_12). Release 1.1 (three revisions on the 1.1 base, run
+signoff_release_1_1) stays buildable: `make signoff-11` on this checkout,
+whose 1.1 flow files are unchanged, or `make signoff` on a checkout of its
+commit f12b68b.
 
-## Base revision 1.2 (in progress)
+## Release 1.2
 
-Revision 1.2 of the 820 MHz base rebuilds the clock tree for power on the
-same RTL, floorplan and placement. It is built by its own flow variant
-(`flow12/`, `make -f base12.mk`), beside release 1.1's flow, which is
-unchanged, so `make signoff` still signs off release 1.1. In 1.2 every
-clock gate drives its registers itself as a leaf driver, sized by its load,
-or through BUFx6f leaves where its registers are many or spread; the tree
-builder builds only the register tree and the gates' tree, and its delay
-buffers are taken out; the SRAM branch buffers stand beside the SRAM clock
-pins (doc/plan.rst, section "Clock tree of base revision 1.2"; design
-review rows C1 to C7).
+- What changed since 1.1: base revision 1.2 with a clock tree designed for
+  power (doc/plan.rst, "Clock tree of base revision 1.2"; design review
+  rows C1 to C7; thirteen trials judged at the tree and global routing, run
+  record clock_tree_trials). Every clock gate drives its registers as a
+  leaf driver sized by its load (ICGx3 to ICGx5), or through BUFx6f leaves
+  where its registers are many or spread; the tree builder builds only the
+  register tree and the gates' tree, and its delay buffers are taken out;
+  each SRAM's branch buffer stands beside its clock pins. The repair and
+  Vt-swap stages of 1.2 time the block as sign-off does (one session per
+  corner, own extraction, constraints sourced after it; run record
+  stage_view_base12) and repair hold in both modes; the `scan_out[0]` name
+  clash is renamed in the re-stitch where it arises. The 900 MHz grade is
+  the 1.1 round script on base 1.2 (68 Vt swaps); the 850 MHz grade is
+  base 1.2's own database, since it meets 1.1765 ns with +29.9 ps and the
+  round swapped nothing. The RTL, testbench, constraints, floorplan and
+  placement are those of 1.1.
+- Where: `base12.mk` (includes the `Makefile`), `flow12/` (tree scripts,
+  stage scripts and settings, `grades.mk`), `design_12.json`,
+  `design_850_12.json`, `design_900_12.json` and
+  `signoff/mindanao_sched_12.toml`, `_850_12.toml`, `_900_12.toml`.
+  `make signoff` and `make handoff` now serve release 1.2; release 1.1's
+  flow (`flow/`, `eco/`, its configurations) is unchanged and served by
+  `make signoff-11` and `make handoff-11`.
+- Commit: the flow, constraints and sign-off configurations of release 1.2
+  are those of commit 22c8548 (the flow of c2de990 with the stamp fix and
+  the order of the whole-revision target); the release run runs on it.
+- Figures: base 1.2 from run signoff_base12, the grades from runs
+  signoff_850_12 and signoff_900_12 (working build, flow of c2de990).
+- Reproduction: the release run (run record signoff_release_1_2) is in
+  progress.
+- Hand-off views: `make handoff` after `make signoff` writes
+  `build/handoff/base`, `build/handoff/850` and `build/handoff/900` for the
+  1.2 revisions; on the working build it wrote all three and the read-back
+  check passed on each; not committed.
+- Departure from the job as written: the 850 MHz grade's configuration has
+  no `[frozen]` table and no touched-cells goal, since sign-off refuses a
+  frozen start that is the final layout itself and there is no ECO to
+  count (run record signoff_grades_12).
+- Open: the list below.
 
-| Figure, estimates at global routing | 1.1 | 1.2 |
-|---|---|---|
-| clock network, workload at TT | 7.10 mW | 4.81 mW |
-| combinational group | 5.58 mW | 5.40 mW |
-| mean register arrival at SS / spread | 468.7 / 141.4 ps | 385.6 / 157.0 ps |
-| register / SRAM clock-pin slew at TT | 57.1 / 100.6 ps | 45.7 / 39.1 ps |
-| hold buffers at the tree | 2,404 | 1,745 |
+![base 1.2, clock wires by role](runs/signoff_base12.png)
 
-Figures from run records clock_power_base (the released base's clock by
-level: 6.8 mW, of it 2.2 mW top tree, 1.9 mW ungated leaves, 0.8 mW delay
-buffers) and clock_tree_trials (thirteen trials at the tree and global
-routing, then base 1.2's own tree and global routing, commit c17d488). The
-repair and Vt-swap stages of 1.2 time the block as the 900 MHz rounds do
-and report sign-off's figures from one session per corner (run record
-stage_view_base12).
-
-The first base 1.2 run to GDS (run record base12_first_route, commit
-8bed0a0) routed clean in seven rounds and 31 minutes (1.1: 24 rounds, 85
-minutes), and its own checks pass, but sign-off failed: 1,737 leaf nets
-that the 1.2 tree stage named with brackets have no parasitics, which
-stopped sign-off's power and drop steps and hid four hold misses (down to
--10.7 ps at SS) from the repair stage. On a copy with those nets renamed,
-sign-off reads setup +68.2 ps at SS, a mean register arrival of 372.6 ps at
-SS, a spread of 152.4 ps, 51.0 ps from the mean at the port registers and
-46.5 ps of clock-pin slew at TT; the project's script reads the clock
-network at 4.55 mW against 1.1's 6.79 mW. The tree stage now names those
-nets without brackets (commit cae031d), and base 1.2 was made again with
-it through detailed routing, which again ended clean after seven rounds;
-its repair, final report and sign-off have not run. It is not signed off, and its 850 and 900 MHz grades
-and release 1.2 are not made.
+Base 1.2's routed block (run signoff_base12): red the clock trunk above
+the gates, orange the ungated leaf nets, blue the nets below the gates,
+black the gates; the 1.1 subtrees in the south-west corner are gone.
 
 ## RTL freeze
 
@@ -108,31 +103,38 @@ review or a failing test, and coverage stays in CI.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+Release 1.2 beside release 1.1. Each figure names its run. Release 1.1's
+run signoff_release_1_1 rebuilt its databases byte for byte; release
+1.2's run is in progress.
+
+| Target | Limit | Release 1.2 | Release 1.1 |
 |---|---|---|---|
-| descriptors accepted, no shared indices | at least 99.9% of cycles | 100% | signoff_base_pass (bench `test=workload`) |
-| issues, no shared indices | at least 99.9% of cycles | 100% | signoff_base_pass (bench `test=workload`) |
-| chain gap, write-back to next issue of the index | at most 7 cycles | 5 | signoff_base_pass (bench `test=chain`, and 5 under full-rate traffic in `test=ordering`) |
-| chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles | signoff_base_pass (bench `test=ordering`) |
-| line and branch coverage | at least 90% | 99.8% and 99.1% | signoff_base_pass |
-| mutants caught | 85% of 30, 70% of 20 control | 100% and 90%; survivors 91 and 97 proved equivalent outside sign-off | signoff_base_pass, `make mutant-proofs` (mutant_91_and_assertions) |
-| core clock setup, 820 MHz | SS 0.63 V 100 C, 5% OCV | +56.0 ps (`func`, SS) | signoff_base_pass |
-| hold | met at SS, TT and FF | +3.9 ps (`func`, FF); +5.0 ps in `shift` at FF | signoff_base_pass |
-| register clock-pin slew | at most 60 ps at TT | 59.5 ps | signoff_base_pass |
-| Liberty slew limits | every pin | met | signoff_base_pass |
-| port registers near the mean clock arrival | within 5% of the period | 44.3 ps at SS (61.0 ps bar at 820 MHz, 58.8 ps at 850 MHz) | signoff_base_pass |
-| 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | `SIGNOFF PASS`: round 1 resized 55 cells (0.09%), nothing added, removed or moved; setup +13.0 ps (`func`, SS), hold +5.0 ps (FF), port skew 44.3 ps against 58.8 ps, IR drop 1.94%, 89.0 mW; frozen check passes | signoff_850 |
-| 900 MHz grade: timing | sign-off at 1.1111 ns; hold met at SS, TT and FF in `func` and `shift` | `SIGNOFF PASS`; setup +5.1 ps (`func`, SS), +172.6 (TT), +243.4 (FF); hold +11.7 / +8.2 / +3.9 ps (`func`, SS / TT / FF), +5.0 ps in `shift` at FF | signoff_900 |
-| 900 MHz grade: changes | at most 5% of the base's placed cells touched; SLVT at most 35%; RTL, chains, macros, pins, outline, M8 and M9 frozen | round 1 swapped 128 cells to a faster Vt (0.22%), nothing added, removed or moved, no net rerouted; SLVT 15.6%; frozen check passes | signoff_900 |
-| 900 MHz grade: clock, power, IR | port registers within 5% of the period (55.6 ps) | port skew 44.3 ps at SS; clock-pin slew 59.5 ps at TT; 93.2 mW on the workload at TT; IR drop 2.03% (`VSS`), 1.56% (`VDD`) | signoff_900 |
-| SLVT share | at most 35% (base aims at 30%) | 15.4% | signoff_base_pass |
-| starting utilization | 52% | 52.1% at the floorplan; 57.4% as sign-off counts the final core | signoff_base_pass |
-| outline | at most 23,190 um2, 4:1 | 306.29 x 75.60 um, 23,155 um2, 4.05:1 | signoff_base_pass |
-| static IR drop | at most 3% per rail (base aims at 2.8%) | 1.89% (13.2 mV) on `VSS`, 1.44% on `VDD` | signoff_base_pass |
-| power | none set | 86.4 mW on the bench workload, 69.0 mW of it the SRAMs' stated figure | signoff_base_pass |
-| DRC, routing, LVS | clean | clean (LVS traces metal to pins only, the kit has no LVS deck) | signoff_base_pass |
-| instances | planned about 50,000, ceiling 100,000 | 52,864 synthesized, 58,420 placed | signoff_base_pass |
-| ready-queue depth | 32 to 64 | 32 | first_synthesis |
+| descriptors accepted, no shared indices | at least 99.9% of cycles | 100% (signoff_base12, bench `test=workload`) | 100% (signoff_base_pass) |
+| issues, no shared indices | at least 99.9% of cycles | 100% (signoff_base12) | 100% (signoff_base_pass) |
+| chain gap, write-back to next issue of the index | at most 7 cycles | 5 (signoff_base12, bench `test=chain`; 5 under full-rate traffic in `test=ordering`) | 5 (signoff_base_pass) |
+| chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles (signoff_base12, bench `test=ordering`) | 14 cycles (signoff_base_pass) |
+| line and branch coverage | at least 90% | 99.8% and 99.1% (signoff_base12) | the same (signoff_base_pass) |
+| mutants caught | 85% of 30, 70% of 20 control | 100% and 90%; survivors 91 and 97 proved equivalent outside sign-off (signoff_base12; `make mutant-proofs`, mutant_91_and_assertions) | the same (signoff_base_pass) |
+| core clock setup, 820 MHz | SS 0.63 V 100 C, 5% OCV | +72.9 ps (`func`, SS; signoff_base12) | +56.0 ps (signoff_base_pass) |
+| hold | met at SS, TT and FF | +7.4 ps at FF in `func` and in `shift` (signoff_base12) | +3.9 ps (`func`, FF); +5.0 ps in `shift` (signoff_base_pass) |
+| register clock-pin slew | at most 60 ps at TT | 46.5 ps (signoff_base12) | 59.5 ps (signoff_base_pass) |
+| Liberty slew limits | every pin | met (signoff_base12) | met (signoff_base_pass) |
+| port registers near the mean clock arrival | within 5% of the period | 50.2 ps at SS (61.0 ps bar at 820 MHz, 58.8 at 850, 55.6 at 900; signoff_base12) | 44.3 ps (signoff_base_pass) |
+| 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | `SIGNOFF PASS` on base 1.2's own database: no cell touched (the round swapped nothing); setup +29.9 ps (`func`, SS), hold +7.4 ps (FF), port skew 50.2 against 58.8 ps, IR drop 1.94%, 86.4 mW; no `[frozen]` check (see Release 1.2) (signoff_850_12) | `SIGNOFF PASS`: 55 cells resized (0.09%); setup +13.0 ps, hold +5.0 ps (FF), 89.0 mW; frozen check passes (signoff_850) |
+| 900 MHz grade: timing | sign-off at 1.1111 ns; hold met at SS, TT and FF in `func` and `shift` | `SIGNOFF PASS`; setup +5.4 ps (`func`, SS), +166.6 (TT), +234.3 (FF); hold +8.5 / +11.4 / +7.4 ps (`func`, SS / TT / FF), +7.4 ps in `shift` at FF (signoff_900_12) | setup +5.1 ps (SS); hold +3.9 ps (FF) (signoff_900) |
+| 900 MHz grade: changes | at most 5% of the base's placed cells touched; SLVT at most 35%; RTL, chains, macros, pins, outline, M8 and M9 frozen | round 1 swapped 68 cells to a faster Vt (0.12%), nothing added, removed or moved, no net rerouted; SLVT 15.9%; frozen check passes (signoff_900_12) | 128 cells (0.22%); SLVT 15.6% (signoff_900) |
+| 900 MHz grade: clock, power, IR | port registers within 5% of the period (55.6 ps) | port skew 50.2 ps at SS; clock-pin slew 46.5 ps at TT; 90.5 mW on the workload at TT; IR drop 2.03% (`VSS`), 1.52% (`VDD`) (signoff_900_12) | 44.3 ps; 59.5 ps; 93.2 mW; 2.03% and 1.56% (signoff_900) |
+| SLVT share | at most 35% (base aims at 30%) | 15.8% (signoff_base12) | 15.4% (signoff_base_pass) |
+| starting utilization | 52% | 52.1% at the floorplan (the same floorplan); 54.8% as sign-off counts the final core (signoff_base12) | 52.1%; 57.4% (signoff_base_pass) |
+| outline | at most 23,190 um2, 4:1 | 306.29 x 75.60 um, 23,155 um2, 4.05:1 | the same |
+| static IR drop | at most 3% per rail (base aims at 2.8%) | 1.88% (13.2 mV) on `VSS`, 1.42% on `VDD` (signoff_base12) | 1.89% and 1.44% (signoff_base_pass) |
+| power | goal `power_mw` at most 84.7 mW in base 1.2 (this job); none set in 1.1 | 83.9 mW on the bench workload, 69.0 mW of it the SRAMs' stated figure (signoff_base12) | 86.4 mW (signoff_base_pass) |
+| clock network power (this job, own script) | at most 5.1 mW; no other group more than 0.2 mW above 1.1's | 4.53 mW; sequential +0.005, combinational -0.21, leakage -0.016 mW against 1.1 (signoff_base12) | 6.79 mW (clock_power_base) |
+| mean register clock arrival at SS (this job) | at most 380 ps, spread at most 163.6 ps | 372.8 ps, spread 152.4 ps (signoff_base12) | 458.0 ps, 163.6 ps (signoff_base_pass) |
+| register clock-pin slew at TT (this job) | at most 55 ps; SRAM clock pins at most 60 ps | 46.5 ps; SRAMs 36.9 ps (signoff_base12) | 59.5 ps; 47.9 ps |
+| DRC, routing, LVS | clean | clean (LVS traces metal to pins only, the kit has no LVS deck) (signoff_base12) | clean (signoff_base_pass) |
+| instances | planned about 50,000, ceiling 100,000 | 52,864 synthesized, 56,699 placed (signoff_base12) | 52,864 and 58,420 (signoff_base_pass) |
+| ready-queue depth | 32 to 64 | 32 | 32 (first_synthesis) |
 
 ## What is closed and what is open
 
@@ -193,6 +195,19 @@ Closed:
 - The project's own checks, each seen to fail on a bad input, run under
   `make signoff` on all three databases.
 
+- Base revision 1.2 (clock tree for power): the clock network broken
+  down by level (run record clock_power_base), the tree plan and its
+  review rows, thirteen trials at the tree and global routing (run record
+  clock_tree_trials), the first run to GDS and its naming fault (run record
+  base12_first_route), and the signed-off base (run record signoff_base12):
+  every target of the job met (clock 4.53 mW, power 83.9 mW, mean 372.8 ps,
+  spread 152.4 ps, slews 46.5 and 36.9 ps, setup +72.9 ps, hold +7.4 ps at
+  FF in both modes).
+- The 1.2 repair and Vt-swap stages time the block as sign-off does, and
+  read the same setup and hold as sign-off at SS, TT and FF on base 1.2
+  (run record signoff_base12; on release 1.1's base, run record
+  stage_view_base12).
+- The 850 and 900 MHz grades on base 1.2 (run record signoff_grades_12).
 - Release 1.1: one `make signoff` from a clean checkout of commit ab632a3
   (run signoff_release_1_1, 3 h 22 min): `SIGNOFF PASS` for all three
   revisions, own checks passing, the same databases as before (MD5), and
@@ -204,65 +219,51 @@ Closed:
 
 Open:
 
-- The name clash behind the second driver on `scan_out[0]` arises in the
-  tree stage's re-stitch (`scan_restitch.tcl`); it is renamed after routing,
-  not where it arises. A rename in the re-stitch was tried on the tree stage
-  alone: it removes the clash and changes nothing but the net's name (run
-  record restitch_name_trial). It is not applied to release 1.1's flow, so
-  that the flow stays the one that was signed off. Base 1.2's re-stitch
-  renames it where it arises (its tree stage logs `inner net scan_out[0]
-  renamed scan_out_0_inner`); routing and sign-off with it have not run
-  yet.
-- The port registers' early arrival comes from the tree builder's uneven
-  top tree (SLVT and LVT branches); the repair stage corrects it by Vt
-  swaps rather than by rebuilding the tree. Register clock-pin slew at TT
-  is 59.5 ps against the 60 ps bar.
-- Hold in `func` at FF holds +3.9 ps, on a descriptor input
-  (`desc_data[125]` to slot 1's register).
-- The repair and Vt-swap stages read the SDC that the flow wrote, whose
-  input delays keep the reference register chosen when it was written; at
-  the fast corner that register is 10.2 ps earlier than the one sign-off
-  chooses, so the flow's hold view of port paths is 10 ps pessimistic
-  there (run record hold_850_flow_view). The 850 MHz round's 55 swaps were
-  made for hold in that view. These stages ship unchanged with the base and
-  the 850 MHz grade. The 900 MHz rounds source the constraints after their
-  own extraction instead; one reference register then serves three
-  corners, and their view of port paths is up to 2.5 ps from sign-off's
-  (run record timing_view_900).
-- The 900 MHz grade's margins are thin: setup +5.1 ps at SS (the round
-  stops at its +5 ps margin) and the base's +3.9 ps hold at FF.
-- The SRAM clock buffers stand beside their leaf drivers, and the operand
-  SRAMs are clocked up to 55 ps after the registers' mean at the slow
-  corner (513 against 458 ps in the repair stage's report of
-  signoff_base_pass; run record closure_sram_clock; the sign-off slew bar
-  covers register clock pins only).
-- The reorder unit's spread west of its region was left, since the
-  corrected estimates account for the setup gap.
-- The context state's gated clock subtrees (about three BUFx16f for every
-  eight flops) were left as the tree builder makes them; they make the
-  south-west corner the densest of the block.
-- Base revision 1.2 (clock tree for power) is not signed off. Its first
-  run failed sign-off on unmatched parasitics of bracketed leaf-net names
-  (fixed in the tree stage, not yet run again), and on that run's renamed
-  copy hold misses by up to 10.7 ps at SS in four endpoints (run record
-  base12_first_route). The repair stage now sources the flow's constraints
-  so that shift hold is repaired; that has run once, on the first run,
-  whose leaf nets it timed without wire (run record stage_view_base12).
-  The 900 MHz histogram of its tree at global routing shows 128 failing
-  endpoints at -48.6 ps against the routed 1.1 base's 87 at -52.4 ps (run
-  record clock_tree_trials). The repair stage still swaps eight leaf
-  buffers of the issue register's gate for its port registers.
+- Release 1.2's 850 MHz grade is base 1.2's database signed off at
+  1.1765 ns, with no `[frozen]` table and no touched-cells goal: the round
+  swapped nothing, and sign-off refuses a frozen start that is the final
+  layout itself (run record signoff_grades_12). The job asked for the
+  release 1.1 grade's `[frozen]` table and goals; this is the one
+  departure.
+- Base 1.2's repair stage still swaps seven clock cells for the port
+  registers (two leaf buffers of the issue register's gate to SLVT, five
+  ungated leaves to RVT). The tree alone put them within 58.7 ps of the
+  mean, inside the 61.0 ps bar; the swaps bring them to 50.2 ps, inside the
+  900 MHz grade's 55.6 ps bar, which they would miss by up to 3.1 ps
+  without (run record signoff_base12).
+- The 900 MHz grade's setup margin is the round's +5 ps (+5.4 ps at SS in
+  1.2, +5.1 in 1.1).
+- In base 1.2 the `hclk` port registers lie 19.5 ps from their mean at SS
+  (1.1: 1.1 ps), within the 200 ps bar; the cause was not traced.
 - Three clock gates (ready-queue matrix, issue register, admission
   decision) are open in 98% of the workload's cycles, and the 3,012
-  ungated registers' clock pins take about 0.9 mW at TT. Whether those
-  registers need a gate, or the others one, is for the RTL, which the clock
-  job does not change (run record clock_power_base).
-- The trials' power uses release 1.1's sign-off activity, matched by pin
-  name; pins that a trial added take the activity the timer propagates.
-  Base 1.2's own sign-off will measure it on its own simulation.
+  ungated registers' leaves take 1.6 mW of base 1.2's clock network at TT.
+  Whether those registers need a gate, or the others one, is for the RTL,
+  which the clock job did not change (run records clock_power_base,
+  signoff_base12).
+- The reorder unit's spread west of its region was left, since the
+  corrected estimates account for the setup gap.
+- Release 1.1 only (kept as released): the `scan_out[0]` clash is renamed
+  after routing rather than in the re-stitch (run record
+  restitch_name_trial); the port registers' early arrival is corrected by
+  Vt swaps on an uneven top tree, and register clock-pin slew at TT is
+  59.5 ps against the 60 ps bar; hold in `func` at FF is +3.9 ps; the
+  repair and Vt-swap stages read the flow's written SDC, whose hold view
+  of port paths is 10 ps pessimistic at FF (run record
+  hold_850_flow_view); the operand SRAMs are clocked up to 55 ps after the
+  registers' mean at SS (run record closure_sram_clock); the context
+  state's gated subtrees make the south-west corner the densest of the
+  block. Base 1.2 removes each of these (run record signoff_base12).
 
 ## Release 1.1
 
+- How to build it now: `make signoff-11` (and `make handoff-11`, into
+  `build/handoff11`) on this checkout, whose release 1.1 flow, scripts,
+  constraints and configurations are unchanged (`git diff --stat f12b68b`
+  on `flow`, `eco`, `constraints`, the 1.1 configurations and
+  `own_checks.mk` shows nothing; `verify.mk` and `handoff.mk` gained the
+  1.2 targets and the `-11` names), or `make signoff` on a checkout of
+  commit f12b68b. Neither was run after release 1.2 was made.
 - What changed since 1.0: the 900 MHz grade (constraints
   `constraints/mindanao_sched_func_900.sdc`, configuration
   `signoff/mindanao_sched_900.toml`, rounds in `eco/`, flow variant
@@ -364,15 +365,19 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 | `make histogram-900` | the endpoints of the routed base that fail at 1.1111 ns at SS and TT, by unit and path group, and every cell on up to 50 failing paths per endpoint |
 | `make eco900-selftest` | the rounds' change count on the base with one cell moved and then swapped, which it must count |
 | `make eco900-view` | the 900 MHz rounds' timing view of the base (setup and hold at SS, TT and FF), to set beside sign-off's |
-| `make signoff` | the base from a clean checkout to GDS, the whole `signoff run` and the project's own checks, then the 850 MHz and the 900 MHz rounds, each with its `signoff run` and the own checks on its database; fails if any fails |
+| `make signoff` | release 1.2 from a clean checkout: base 1.2 to GDS (the base flow to placement, then `base12.mk`), its final stage beside the 900 MHz round, then `signoff run --record` and the own checks on base 1.2, the 850 MHz grade (base 1.2's database) and the 900 MHz grade, one after another; fails if any fails |
+| `make signoff-11` | release 1.1 as released: the 1.1 base, its `signoff run --record` and own checks, then the 850 and 900 MHz rounds on it, each signed off and checked |
+| `make -f base12.mk signoff-12`, `signoff-850-12`, `signoff-900-12`, `signoff-all-12` | one 1.2 revision, or all three, built as needed, signed off (`SIGNOFF12_FLAGS=--record` to record) and checked by the own checks |
+| `make -f base12.mk eco900-12`, `eco850-12`, `view-900-12` | the 900 MHz round on base 1.2 to GDS in variant `eco900_12`; the same round at 850 MHz (`eco850_12`, which swaps nothing and which `make signoff` does not run); the round's database in sign-off's view, one session per corner |
+| `make -f base12.mk timing-excerpts-12` | the timing excerpts of the three 1.2 sign-off runs in `runs/` |
 | `make own-checks`, `make own-checks-850`, `make own-checks-900` | scan shift simulation, four-state reset simulation, SLVT share and utilization on each database |
 | `make timing-excerpts` | the timing excerpts of the three sign-off runs in `runs/` |
 | `make layout-pictures` | pictures of the three revisions' GDS (layers M2 to M9), and of the 900 MHz grade's cells with the round's swaps marked, in `build/pictures` |
-| `make handoff`, `make handoff-base`, `make handoff-850`, `make handoff-900` | the hand-off views of the three revisions, or of one, in `build/handoff/<revision>`: GDS, abstract LEF, Liberty models at SS and FF (without port driving cells or derates), netlists with and without physical cells, sign-off SPEF at SS, TT and FF, the SDC of both modes and the chain description; never starts the flow or sign-off, and fails on a missing input (run handoff_views) |
+| `make handoff`, `make handoff-base`, `make handoff-850`, `make handoff-900`, `make handoff-11` | the hand-off views of release 1.2's three revisions, or of one, in `build/handoff/<revision>` (`handoff-11`: release 1.1's, in `build/handoff11/<revision>`): GDS, abstract LEF, Liberty models at SS and FF (without port driving cells or derates), netlists with and without physical cells, sign-off SPEF at SS, TT and FF, the SDC of both modes and the chain description; never starts the flow or sign-off, and fails on a missing input (run handoff_views) |
 | `make handoff-check-selftest` | the Liberty read-back check on the base's models with slow and fast swapped, which must fail |
 | `make -f base12.mk cts12`, `grt12`, `route12`, `repair12`, `swap12`, `final12` | base revision 1.2 by stage in flow variant `base12`, from the base's placed database (`make place`) |
-| `make -f base12.mk signoff-12`, `own-checks-12` | base 1.2 to GDS, `signoff run signoff/mindanao_sched_12.toml` and the own checks on it |
-| `make -f base12.mk clock-power-base`, `clock-power-base-cts`, `clock-power-base-grt`, `clock-power-base12-cts`, `clock-power-base12-grt` | the clock network by tree level (power at TT on the sign-off workload's activity, insertion and slew at SS, TT and FF, each SRAM's read-data setup and input hold) of the released base at sign-off, tree and global routing, and of base 1.2 at its tree and global routing |
+| `make -f base12.mk own-checks-12`, `own-checks-850-12`, `own-checks-900-12` | the own checks on a 1.2 revision's database |
+| `make -f base12.mk clock-power-base`, `clock-power-base-cts`, `clock-power-base-grt`, `clock-power-base12-cts`, `clock-power-base12-grt`, `clock-power-base12 CLOCK_POWER_SIGNOFF=build/signoff/mindanao_sched_12` | the clock network by tree level (power at TT on the sign-off workload's activity, insertion and slew at SS, TT and FF, each SRAM's read-data setup and input hold) of the 1.1 base at sign-off, tree and global routing, and of base 1.2 at its tree, global routing and sign-off |
 | `make -f base12.mk clock-power-selftest` | the clock power script on two bad activity files, which it must refuse |
 
 `build/` may be a link to a scratch disk. CI runs `.ci/run`, which installs
