@@ -108,7 +108,7 @@ the 850 MHz round swapped 55 cells (run signoff_850), the 900 MHz round 128
 
 The die is 306.29 x 75.60 um in every revision. Each figure below names
 its run: signoff_base12, signoff_850_12 and signoff_900_12 for release 1.2
-(working build; the release run signoff_release_1_2 rebuilds them), signoff_base_pass, signoff_850 and
+(reproduced byte for byte by run signoff_release_1_2), signoff_base_pass, signoff_850 and
 signoff_900 for release 1.1. A figure without a run is release 1.1's base
 (run signoff_base_pass), which ended ``SIGNOFF PASS``.
 

@@ -438,8 +438,8 @@ its first routed run (run record base12_first_route).
 Result, beside revision 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Base 1.2 with this tree passed every sign-off check but the record row,
-which only a run with ``--record`` writes (run record signoff_base12). Clock network by level at TT on the
+Base 1.2 signed off with this tree (run record signoff_base12; release
+1.2, run signoff_release_1_2). Clock network by level at TT on the
 workload, from ``scripts/clock_power.tcl`` on each revision's sign-off
 layout, parasitics and activity (1.1: run record clock_power_base):
 

@@ -53,3 +53,4 @@ base12_first_route,8bed0a0,sign-off,68.2,0,-10.7,0,0,8495.4,56675,SIGNOFF FAIL (
 signoff_base12,c2de990 flow (working build),sign-off,72.9,0,7.4,0,0,8497.2,56699,base 1.2: all checks pass but record (no row before a --record run); clock 4.53 mW (1.1: 6.79); power 83.9 mW against the 84.7 goal; mean 372.8 ps; spread 152.4 ps; slew 46.5 ps; own checks pass
 signoff_850_12,c2de990 flow (working build),sign-off,29.9,0,7.4,0,0,8497.2,56699,850 MHz on base 1.2's own database (the round swapped nothing); all checks pass but record; no [frozen] (sign-off refuses a start that is the final layout); 86.4 mW
 signoff_900_12,c2de990 flow (working build),sign-off,5.4,0,7.4,0,0,8497.2,56699,900 MHz round 1 on base 1.2: 68 Vt swaps (0.12%); all checks pass but record; frozen passes; 90.5 mW; SLVT 15.9%
+signoff_release_1_2,22c8548 clean checkout,sign-off,72.9,0,7.4,0,0,8497.2,56699,release 1.2: make signoff from a clean checkout in 9470 s; SIGNOFF PASS for base 1.2 (28 passed) and the 850 (28) and 900 MHz (29) grades; own checks pass; databases equal the working build's (MD5)

@@ -24,7 +24,7 @@ checks. Then ``make -f base12.mk clock-power-base12
 CLOCK_POWER_SIGNOFF=build/signoff/mindanao_sched_12`` (the clock network by
 level on sign-off's parasitics and activity), ``scripts/cell_kinds.tcl`` on
 both sign-off layouts, and ``scripts/signoff_compare.py`` for the table
-below. The release 1.2 run (run record signoff_release_1_2) rebuilds all
+below. The release 1.2 run (run record signoff_release_1_2) rebuilt all
 of it from a clean checkout with ``--record``.
 
 Sign-off and own checks
@@ -43,7 +43,9 @@ Sign-off and own checks
 The one failing item is ``record``: this configuration had no row in
 ``runs/signoff.csv``, which only a run with ``--record`` writes. Every
 other check passed, the parasitics among them (the bracket-free leaf names
-match).
+match). The release 1.2 run with ``--record`` ended ``SIGNOFF PASS
+mindanao_sched_12: 28 passed`` on a database with the same MD5 (run record
+signoff_release_1_2).
 
 Stages
 ------

@@ -30,7 +30,8 @@ commit c2de990 (``flow12/grades.mk``):
   own database without ``[frozen]`` (below), and the own checks.
 
 None of these runs had ``--record``; the release 1.2 run (run record
-signoff_release_1_2) repeats them from a clean checkout with it.
+signoff_release_1_2) repeated them from a clean checkout with it and
+ended ``SIGNOFF PASS`` for both grades on databases with the same MD5.
 
 850 MHz
 -------

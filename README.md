@@ -21,15 +21,14 @@ index-table SRAMs, ready queue (green), reorder (orange) toward the east
 pins, SRAMs in dark grey, clock tree and repair buffers in grey. The grey
 oval in the south-west is the context state's gated clock subtrees.
 
-**Status: release 1.2 is being made.** Base revision 1.2 and its 850 MHz
-and 900 MHz grades pass every sign-off check but the record row on the
-working build (run records signoff_base12 and signoff_grades_12); the
-release run, one `make signoff` with `--record` from a clean checkout of
-commit 22c8548, is running, and until it ends `SIGNOFF PASS` for all three
-they are not signed off. A first release run (commit c2de990) stopped at
-the repair stage's stamp, which read Liberty copies that a clean build had
-not made yet; its databases up to detailed routing equal the working
-build's (MD5). Base 1.2 keeps the RTL, floorplan
+**Status: release 1.2. One `make signoff` from a clean checkout of commit
+22c8548 with an empty build folder signs off base revision 1.2 and its
+850 MHz and 900 MHz grades (run signoff_release_1_2, 2 h 38 min):
+`SIGNOFF PASS mindanao_sched_12: 28 passed`, `SIGNOFF PASS
+mindanao_sched_850_12: 28 passed`, `SIGNOFF PASS mindanao_sched_900_12:
+29 passed`, with the own checks passing on all three, and every database
+byte for byte that of the working build where the figures were measured.**
+Base 1.2 keeps the RTL, floorplan
 and placement of 1.1 and rebuilds the clock tree for power: its clock
 network takes 4.53 mW on the workload against 6.79 mW (-33%), total power
 83.9 against 86.4 mW, the mean register clock arrival at SS is 372.8 ps
@@ -67,11 +66,21 @@ commit f12b68b.
   `make signoff-11` and `make handoff-11`.
 - Commit: the flow, constraints and sign-off configurations of release 1.2
   are those of commit 22c8548 (the flow of c2de990 with the stamp fix and
-  the order of the whole-revision target); the release run runs on it.
+  the order of the whole-revision target); the release run ran on it.
+  Later commits add documents, run records, pictures and
+  `runs/signoff.csv` only.
 - Figures: base 1.2 from run signoff_base12, the grades from runs
-  signoff_850_12 and signoff_900_12 (working build, flow of c2de990).
-- Reproduction: the release run (run record signoff_release_1_2) is in
-  progress.
+  signoff_850_12 and signoff_900_12 (working build, flow of c2de990); the
+  release run reproduced their databases byte for byte, and the timing
+  excerpts (`runs/timing_base12.rst`, `runs/timing_850_12.rst`,
+  `runs/timing_900_12.rst`) come from its reports.
+- Reproduction: one `make signoff` from a clean checkout of 22c8548 with
+  an empty build folder (run signoff_release_1_2, 9,470 s) ends the three
+  `SIGNOFF PASS` lines above, the own checks pass on the three databases,
+  and `runs/signoff.csv` (`--record`) is written as committed (58 rows for
+  the 1.2 configurations beside release 1.1's). A first release run on
+  c2de990 stopped at the repair stage's stamp, which read Liberty copies
+  that a clean build had not made yet (fixed in 22c8548).
 - Hand-off views: `make handoff` after `make signoff` writes
   `build/handoff/base`, `build/handoff/850` and `build/handoff/900` for the
   1.2 revisions; on the working build it wrote all three and the read-back
@@ -103,9 +112,9 @@ review or a failing test, and coverage stays in CI.
 
 ## Targets and results
 
-Release 1.2 beside release 1.1. Each figure names its run. Release 1.1's
-run signoff_release_1_1 rebuilt its databases byte for byte; release
-1.2's run is in progress.
+Release 1.2 beside release 1.1. Each figure names its run; the release
+runs (signoff_release_1_2 and signoff_release_1_1) rebuilt the same
+databases byte for byte.
 
 | Target | Limit | Release 1.2 | Release 1.1 |
 |---|---|---|---|
@@ -208,6 +217,11 @@ Closed:
   (run record signoff_base12; on release 1.1's base, run record
   stage_view_base12).
 - The 850 and 900 MHz grades on base 1.2 (run record signoff_grades_12).
+- Release 1.2: one `make signoff` from a clean checkout of commit 22c8548
+  (run signoff_release_1_2, 2 h 38 min): `SIGNOFF PASS` for base 1.2 and
+  both grades, own checks passing, the same databases as the working
+  build's (MD5), and `make handoff` on it writes the three revisions' views
+  with the read-back check passing.
 - Release 1.1: one `make signoff` from a clean checkout of commit ab632a3
   (run signoff_release_1_1, 3 h 22 min): `SIGNOFF PASS` for all three
   revisions, own checks passing, the same databases as before (MD5), and
