@@ -61,7 +61,8 @@ set_output_delay {*}$core_outside -min 0 [get_ports {retire_valid retire_data[*]
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports retire_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports retire_ready]
 
-# AHB-Lite slave; hresetn is released on hclk and timed with it
+# AHB-Lite slave. The release of hresetn is synchronous to hclk and timed
+# with it, and its assertion passes a synchronizer.
 set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready hresetn}]
 set_input_delay {*}$fabric_outside -max 2000 $ahb_inputs
 set_input_delay {*}$fabric_outside -min 0 $ahb_inputs

@@ -48,7 +48,8 @@ Ports
      - in
      - 1
      - ``hclk``
-     - fabric reset, active low, released synchronously to ``hclk``
+     - fabric reset, active low, asserted at any time, released
+       synchronously to ``hclk``
    * - ``desc_valid``
      - in
      - 1
@@ -318,8 +319,14 @@ Ordering outcomes
    * - Descriptors on different indices
      - Issue order follows the rules above and is otherwise free
    * - Retires from different queues
-     - Round-robin over queues whose oldest descriptor is complete; the
-       order between queues is free
+     - Round-robin over queues whose oldest descriptor is complete. Let
+       T be the later of two cycles: the one in which a queue's oldest
+       descriptor completes (its admission when its opcode is 0, else the
+       cycle of its write-back at the pins) and the one in which the
+       queue's previous descriptor is taken. From cycle T + 17 until the
+       descriptor is taken, at most 18 retire words of other queues are
+       taken: one round of the other 15 queues and up to three words
+       already on their way
    * - Admission into an empty queue and the retirement of its last
        descriptor in one cycle
      - Both take place
@@ -436,15 +443,21 @@ single transfers. These get the two-cycle ERROR response:
 - a core register while ``STATUS`` bit 0 is 0
 
 A write to a read-only register is ignored with OKAY. ``hrdata`` is
-meaningful only in the last cycle of a read data phase. ``hreadyout`` is
-high during and after a fabric reset, and ``hresp`` is OKAY.
+meaningful only in the last cycle of a read data phase. From the third
+rising ``hclk`` edge after ``hresetn`` falls (the fourth when it falls
+within the setup time of the first) until the first transfer after its
+release, ``hreadyout`` is high and ``hresp`` is OKAY. Before that edge the
+slave answers as out of reset.
 
 Resets
 ------
 
-Both resets are active low and may assert at any time. Each is synchronized
-on both edges inside the block, so every flop outside the synchronizers sees
-a synchronous reset, and the handshake outputs fall on a clock edge.
+Both resets are active low and may assert at any time. ``core_rst_n`` is
+synchronized on both edges inside the block. The assertion of ``hresetn``
+is synchronized too, and its release, which AHB-Lite makes synchronous to
+``hclk``, acts at the first ``hclk`` edge after it. So every flop outside
+the synchronizers sees a synchronous reset, and the handshake outputs fall
+on a clock edge.
 
 .. list-table::
    :header-rows: 1

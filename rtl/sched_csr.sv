@@ -79,6 +79,8 @@ module sched_csr (
   logic [3:0]  pending_select;
   logic        pending_write;
 
+  logic        hresetn_sync;
+  logic        front_reset;
   logic        fabric_reset;
   logic        core_reset_fabric;
   logic        bridge_reset_fabric;
@@ -145,11 +147,22 @@ module sched_csr (
     endcase
   end
 
-  // Response state. The front end is reset straight from hresetn, which is released on an hclk edge, so a
-  // transfer in the first cycle after reset is taken. A pending core access waits with hreadyout low, and a
-  // core reset seen while it waits turns it into an ERROR.
+  // Fabric reset. hresetn may fall at any time and rises after an hclk edge. The front end is in reset while both
+  // hresetn and its two-flop synchronized copy are low, so an assertion reaches no flop but the synchronizer's first
+  // stage until the copy has fallen, and the release acts at once, so a transfer in the first cycle after it is taken.
+  sched_sync u_hresetn_sync (
+    .clk(hclk),
+    .reset(1'b0),
+    .d(hresetn),
+    .q(hresetn_sync)
+  );
+
+  assign front_reset = !hresetn && !hresetn_sync;
+
+  // Response state. A pending core access waits with hreadyout low, and a core reset seen while it waits turns it
+  // into an ERROR.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (front_reset) begin
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       core_pending <= 1'b0;
@@ -195,7 +208,7 @@ module sched_csr (
   // Reset copies between the domains. Their synchronizers have no reset, so that each copy follows the other
   // domain's reset from the first cycle after our own reset ends.
   always_ff @(posedge hclk) begin
-    fabric_reset <= !hresetn;
+    fabric_reset <= front_reset;
   end
 
   sched_sync u_core_reset_sync (
@@ -205,7 +218,7 @@ module sched_csr (
     .q(core_reset_fabric)
   );
 
-  assign bridge_reset_fabric = !hresetn || core_reset_fabric;
+  assign bridge_reset_fabric = front_reset || core_reset_fabric;
 
   // bridge request side
   assign request_start = core_pending && !request && !acknowledge_fabric && !bridge_reset_fabric;
@@ -412,23 +425,23 @@ module sched_csr (
   end
 
   // assertions
-  // They count only after an hclk edge with hresetn low and while hresetn is high, because any flop may start at a
-  // random value.
+  // They count only after an hclk edge with the front end in reset and while it is out of reset, because any flop
+  // may start at a random value.
   always @(posedge hclk) begin
     static logic reset_seen = 1'b0;
 
-    if (!hresetn)
+    if (front_reset)
       reset_seen <= 1'b1;
-    if (reset_seen && hresetn && fabric_reset)
+    if (reset_seen && !front_reset && fabric_reset)
       assert (hreadyout && !hresp)
         else $error("hreadyout low or ERROR after a fabric reset edge");
-    if (reset_seen && hresetn && request)
+    if (reset_seen && !front_reset && request)
       assert (core_pending)
         else $error("bridge request with no core access waiting");
-    if (reset_seen && hresetn && core_pending)
+    if (reset_seen && !front_reset && core_pending)
       assert (!hreadyout)
         else $error("core access waiting with hreadyout high");
-    if (reset_seen && hresetn && !hreadyout && !core_pending)
+    if (reset_seen && !front_reset && !hreadyout && !core_pending)
       assert (hresp)
         else $error("wait state outside a core access");
   end

@@ -1,9 +1,9 @@
 // Reorder queues, retire word assembly and context release
 // Every admitted context is appended to the linked list of its queue. Each queue moves its oldest contexts, one per
-// cycle over all queues, from the list into a two-entry window that tracks their done bits, and a round-robin
-// arbiter retires the oldest window entry of a queue whose entry is done. The selected context reads the header and
-// result stores, the next cycle assembles the retire word, and an output register with one skid entry holds it
-// until retire_ready, which only chooses the next state of that output stage.
+// cycle over all queues and chosen round-robin, from the list into a two-entry window that tracks their done bits,
+// and a round-robin arbiter retires the oldest window entry of a queue whose entry is done. The selected context
+// reads the header and result stores, the next cycle assembles the retire word, and an output register with one
+// skid entry holds it until retire_ready, which only chooses the next state of that output stage.
 module sched_reorder
   import sched_pkg::*;
 (
@@ -172,13 +172,18 @@ module sched_reorder
 
   // next fill
   // The choice is made from the next state of every list and window: a queue whose window will be empty goes first,
-  // then any window with room. A queue that is not retired in the cycle of its fill can still find its window full,
-  // and the fill is then dropped and costs one read.
+  // then any window with room. Within each set the choice rotates as the retire arbiter's does: queues after the one
+  // chosen last go first. A queue whose window will be empty stays so until it is chosen, so it is chosen within 16
+  // cycles. A queue that is not retired in the cycle of its fill can still find its window full, and the fill is then
+  // dropped and costs one read.
   logic [QUEUES-1:0] next_list_valid;
   logic [QUEUES-1:0] next_window_empty;
   logic [QUEUES-1:0] next_window_full;
   logic [QUEUES-1:0] fill_urgent;
   logic [QUEUES-1:0] fill_room;
+  logic [QUEUES-1:0] fill_last;
+  logic [QUEUES-1:0] fill_mask;
+  logic [QUEUES-1:0] fill_choice;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -187,13 +192,37 @@ module sched_reorder
     end
   end
 
+  // queues after the one chosen last go first, from registers only
+  always_comb begin
+    logic chosen_below;
+    chosen_below = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      fill_mask[q] = chosen_below;
+      chosen_below = chosen_below | fill_last[q];
+    end
+  end
+
+  always_comb begin
+    if (|(fill_urgent & fill_mask)) begin
+      fill_choice = first_one(fill_urgent & fill_mask);
+    end else if (|fill_urgent) begin
+      fill_choice = first_one(fill_urgent);
+    end else if (|(fill_room & fill_mask)) begin
+      fill_choice = first_one(fill_room & fill_mask);
+    end else begin
+      fill_choice = first_one(fill_room);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_queue <= '0;
-    end else if (|fill_urgent) begin
-      fill_queue <= first_one(fill_urgent);
+      fill_last <= '0;
     end else begin
-      fill_queue <= first_one(fill_room);
+      fill_queue <= fill_choice;
+      if (|fill_room) begin
+        fill_last <= fill_choice;
+      end
     end
   end
 

@@ -61,8 +61,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops to scan flops and stitches the nine chains; the RTL leaves the scan ports open"
 
-# AHB releases the fabric reset synchronously to hclk, so the slave's front
-# end takes it as a synchronous input with the bus's own budget
+# AHB releases the fabric reset synchronously to hclk and the release acts on
+# the slave's front end at once, so it is timed as an hclk input with the
+# bus's own budget. Its assertion reaches the front end through a two-flop
+# synchronizer only.
 [[timing.port]]
 name = ["hresetn"]
 modes = ["func"]
