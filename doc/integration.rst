@@ -373,6 +373,9 @@ Rules for the chip
 - On a bus with several slaves, ``hready`` may be high while this slave is
   in reset. The slave captures a transfer from the first ``hclk`` cycle
   after ``hresetn`` rises.
+- The match stage and the next stage must ignore ``desc_ready`` and
+  ``retire_valid`` while ``core_rst_n`` is low, unless they take the same
+  reset.
 - ``scan_en`` and ``test_mode`` must be low in functional operation, and
   ``scan_in`` is held low there, as the functional constraints assume.
   ``scan_out`` is not sampled in functional operation.

@@ -291,8 +291,9 @@ these rules:
 Without shared indices, one descriptor is accepted and one issues per cycle
 in steady state, given credits. On one index the next descriptor issues at
 most seven cycles after the write-back of the previous one arrives at the
-pins (five in this revision), while credits last and fewer than eight woken
-contexts wait. Rule 3 can add one cycle to that gap.
+pins (five in this revision), while credits last and no older woken context
+waits. Each woken context and each rule-3 chain head issued ahead of it
+adds one cycle.
 
 Only the ready-queue space limits admission beyond contexts and sets: one
 slot is kept free for each issued descriptor that has a successor, so that
@@ -337,7 +338,7 @@ Stalls
 ``desc_ready`` goes low when the input buffer is full. Admission stops
 (and the buffer fills) while any of these holds:
 
-- no context is free, or ``IN_FLIGHT`` equals ``CTX_LIMIT``
+- no context is free, or ``IN_FLIGHT`` is at or above ``CTX_LIMIT``
 - the descriptor needs a new way in a full set
 - the descriptor needs a ready-queue slot and the free slots equal the slots
   kept
@@ -371,8 +372,11 @@ states.
    * - 0x004
      - ``STATUS``
      - RO
-     - 0
-     - bit 0: the core is out of reset and its registers can be reached
+     - 0 in a core reset
+     - bit 0: the core is out of reset and its registers can be reached.
+       Bit 0 follows ``core_rst_n`` at most two ``core_clk`` and three
+       ``hclk`` cycles late in both directions, and a fabric reset alone
+       leaves it unchanged
    * - 0x010
      - ``HASH_SEED``
      - RW
@@ -392,7 +396,8 @@ states.
      - ``IN_FLIGHT``
      - RO
      - 0
-     - bits [8:0]: contexts in use
+     - bits [8:0]: contexts held by admitted descriptors that have not
+       retired
    * - 0x100
      - ``ADMITTED``
      - RW0
@@ -443,7 +448,9 @@ single transfers. These get the two-cycle ERROR response:
 - a core register while ``STATUS`` bit 0 is 0
 
 A write to a read-only register is ignored with OKAY. ``hrdata`` is
-meaningful only in the last cycle of a read data phase. From the third
+meaningful only in the last cycle of a read data phase. With no transfer
+of its own in the data phase, the slave drives ``hreadyout`` high and
+``hresp`` OKAY. From the third
 rising ``hclk`` edge after ``hresetn`` falls (the fourth when it falls
 within the setup time of the first) until the first transfer after its
 release, ``hreadyout`` is high and ``hresp`` is OKAY. Before that edge the
@@ -468,12 +475,14 @@ on a clock edge.
    * - ``core_rst_n`` alone
      - 40 ``core_clk`` cycles and 4 ``hclk`` cycles
      - Within three ``core_clk`` edges of assertion ``desc_ready``,
-       ``issue_valid`` and ``retire_valid`` are low; before that they may
-       hold any value, and no transfer takes place while ``core_rst_n`` is
-       low. Every context, way,
+       ``issue_valid`` and ``retire_valid`` are low. Before that they may
+       still be high, with any value at power-up, and a neighbour must take
+       no transfer while ``core_rst_n`` is low. Every context, way,
        ready-queue entry, reorder queue, counter and the credit count are
        cleared, and the core registers return to their reset values.
        Accesses to core registers get ERROR until the core is out of reset.
+       A core-register transfer in progress when ``core_rst_n`` falls ends
+       with OKAY or ERROR, and a write in it does not survive the reset.
        Write-backs and credits are ignored while the reset is asserted.
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles

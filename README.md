@@ -121,7 +121,7 @@ databases byte for byte.
 | descriptors accepted, no shared indices | at least 99.9% of cycles | 100% (signoff_base12, bench `test=workload`) | 100% (signoff_base_pass) |
 | issues, no shared indices | at least 99.9% of cycles | 100% (signoff_base12) | 100% (signoff_base_pass) |
 | chain gap, write-back to next issue of the index | at most 7 cycles | 5 (signoff_base12, bench `test=chain`; 5 under full-rate traffic in `test=ordering`) | 5 (signoff_base_pass) |
-| chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles (signoff_base12, bench `test=ordering`) | 14 cycles (signoff_base_pass) |
+| chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles from acceptance to the issue word, with no other chain head waiting (signoff_base12, bench `test=ordering`) | 14 cycles (signoff_base_pass) |
 | line and branch coverage | at least 90% | 99.8% and 99.1% (signoff_base12) | the same (signoff_base_pass) |
 | mutants caught | 85% of 30, 70% of 20 control | 100% and 90%; survivors 91 and 97 proved equivalent outside sign-off (signoff_base12; `make mutant-proofs`, mutant_91_and_assertions) | the same (signoff_base_pass) |
 | core clock setup, 820 MHz | SS 0.63 V 100 C, 5% OCV | +72.9 ps (`func`, SS; signoff_base12) | +56.0 ps (signoff_base_pass) |
