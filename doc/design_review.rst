@@ -122,9 +122,10 @@ the specification, and the test or run that covers it.
        ``hready`` high from another slave. The slave's flops were still in
        synchronized reset, so the write was acknowledged and lost.
      - high
-     - The AHB front end is reset directly by ``hresetn``, which AHB
-       releases synchronously. ``hreadyout`` is high in reset, and an access
-       captured before the bridge is ready waits.
+     - The AHB front end is in reset while ``hresetn`` and its two-flop
+       synchronized copy are both low, so the release, which AHB makes
+       synchronous, acts at once. ``hreadyout`` is high in reset, and an
+       access captured before the bridge is ready waits.
      - bench ``test=reset_fabric`` (a write in the first ``hclk`` cycle after the reset, with ``hready`` driven apart from ``hreadyout``)
    * - S3
      - ``core_rst_n`` falls at an arbitrary time and the asynchronous

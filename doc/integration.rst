@@ -323,16 +323,21 @@ constrained like any other port: ``retire_ready`` is the load enable of the
 retire output register and its skid buffer, the AHB address-phase decode
 feeds ``hreadyout`` and ``hresp``, and the handshake outputs are gated by
 the synchronized reset. ``hresetn`` is timed as an ``hclk`` input with the
-bus's 2.0 ns, because AHB releases it synchronously and the slave's front
-end uses it directly. ``core_rst_n`` has no budget. It is asynchronous, and
+bus's 2.0 ns, because AHB releases it synchronously and the release acts on
+the slave's front end through one gate. Its assertion, which may come at
+any time, reaches only the first stage of a two-flop synchronizer, and the
+front end stays out of reset until the synchronized copy has fallen too.
+``core_rst_n`` has no budget. It is asynchronous, and
 only its wire to the first synchronizer stage is bounded, by one core
 period.
 
 Resets
 ------
 
-Both resets are active low, may assert at any time, and are synchronized on
-both edges inside the block. The minimum lengths are those of the Resets
+Both resets are active low and may assert at any time. ``core_rst_n`` is
+synchronized on both edges inside the block. The assertion of ``hresetn``
+is synchronized as well, and its release, which AHB makes synchronous to
+``hclk``, acts at the first ``hclk`` edge after it. The minimum lengths are those of the Resets
 section of the Mindanao-SCHED interface document, given here in time at
 each speed.
 
@@ -359,8 +364,11 @@ The core reset's length covers the two-flop synchronizer, the clock-gate
 latch, the issue and retire pipelines and the 32-cycle round trip of the
 ALU array, which takes the same reset. Within three ``core_clk`` edges of
 its assertion ``desc_ready``, ``issue_valid`` and ``retire_valid`` are low,
-and after its release ``desc_ready`` rises within 8 cycles. An AHB transfer
-may start in the first ``hclk`` cycle after ``hresetn`` rises.
+and after its release ``desc_ready`` rises within 8 cycles. The slave
+drives ``hreadyout`` high and ``hresp`` OKAY from the third ``hclk`` edge
+after ``hresetn`` falls (the fourth when it falls within the setup time of
+the first), and an AHB transfer may start in the first ``hclk`` cycle after
+``hresetn`` rises.
 
 Rules for the chip
 ------------------

@@ -40,9 +40,9 @@ Units
      - write-back register, result-store write, successor lookup in the link
        memory, wake-up insert
    * - ``sched_reorder``
-     - 16 arrival-order queues as linked lists of contexts, head-done
-       tracking, round-robin retire, header and result reads, retire skid
-       buffer, context release
+     - 16 arrival-order queues as linked lists of contexts, window fill and
+       retire each round-robin over the queues, head-done tracking, header
+       and result reads, retire skid buffer, context release
    * - ``sched_csr``
      - AHB-Lite slave on ``hclk`` and the request and acknowledge bridge to
        the core-domain registers and counters
@@ -202,10 +202,13 @@ reaching the handshake outputs directly could drop ``desc_ready`` or
 running, so we take the reset through two flops and use that one registered
 signal for the synchronous resets and the output gating. Every flop outside
 the synchronizers has a synchronous reset or none, which also suits ASAP7,
-whose scan flops have no asynchronous reset. The AHB-Lite front end takes
-``hresetn`` directly as a synchronous reset, because AHB releases it
-synchronously to ``hclk``. So a transfer in the first cycle after the reset
-is captured, and ``hreadyout`` is high during the reset.
+whose scan flops have no asynchronous reset. AHB asserts ``hresetn`` at any
+time and releases it synchronously to ``hclk``, so the AHB-Lite front end is
+in reset while both ``hresetn`` and its two-flop synchronized copy are low.
+Assertion then reaches the front end only through the synchronizer, and
+release acts at once, so a transfer in the first cycle after the reset is
+captured. ``hreadyout`` is high from the third ``hclk`` edge of the
+reset.
 
 The bridge is a four-phase request and acknowledge through ``sched_sync``,
 reset as a unit: each side is held in reset by its own reset or by a

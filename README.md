@@ -334,7 +334,8 @@ Open:
 - The block is one flat level, so the project's flat-timing check across a
   hierarchy does not apply.
 - `hresetn` is timed as an `hclk` input with the bus's 2.0 ns budget, because
-  AHB releases it synchronously and the slave's front end uses it directly.
+  AHB releases it synchronously and the release acts on the slave's front
+  end through one gate. Its assertion reaches only a two-flop synchronizer.
   The locked limits give it no budget of its own, so the sign-off
   configuration adds one for it.
 - The SRAMs have a typical view only and take a 10% derate, so timing
