@@ -33,6 +33,7 @@ ci:
 	  -j $(SIGNOFF_CORES) > build/signoff_ci.log 2>&1 & echo $$! > build/signoff_ci.pid
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan check-floorplan-selftest
+	$(MAKE) reset-reach reset-reach-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff_ci_early
 	while kill -0 $$(cat build/signoff_ci.pid) 2>/dev/null; do sleep 10; done
 	cat build/signoff_ci.log
@@ -87,3 +88,27 @@ layout-pictures:
 	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE) --out build/pictures/900.png
 	$(PYTHON_EXE) flow/scripts/unit_picture.py $(FLOW_WORK)/results/asap7/mindanao_sched/eco900/6_final.odb \
 	  --mark $(FLOW_WORK)/reports/asap7/mindanao_sched/eco900/5_1_round1.tsv --width 1600 --out build/pictures/900_swaps.png
+
+# Reach of an hresetn assertion past its synchronizer, on the RTL alone
+RESET_REACH_DIR := build/reset_reach
+RESET_REACH := python3 scripts/reset_reach.py --design design.json
+
+.PHONY: reset-reach reset-reach-selftest
+
+reset-reach:
+	$(RESET_REACH) --out $(RESET_REACH_DIR)/design
+
+# Release 1.2's CSR reset its front end straight from hresetn, so the check
+# must fail on it, and exit 1 rather than 2, which means it could not run.
+reset-reach-selftest:
+	mkdir -p $(RESET_REACH_DIR)
+	status=0; \
+	$(RESET_REACH) --replace rtl/sched_csr.sv=tests/reset_reach/sched_csr_release_1_2.sv \
+	  --out $(RESET_REACH_DIR)/release_1_2 > $(RESET_REACH_DIR)/selftest.log 2>&1 || status=$$?; \
+	cat $(RESET_REACH_DIR)/selftest.log; \
+	if [ $$status -ne 1 ]; then \
+	  echo "reset-reach-selftest: the check ended with status $$status on release 1.2's CSR, not 1"; exit 1; \
+	fi
+	grep -q '^FAIL ' $(RESET_REACH_DIR)/selftest.log
+	grep -Eq '^  unsynchronized .*\bu_csr\.(hreadyout|hresp)\b' $(RESET_REACH_DIR)/selftest.log
+	echo "reset-reach-selftest: the check failed on release 1.2's CSR as it should"

@@ -497,5 +497,7 @@ The core reset's minimum length covers the two-flop synchronizer, the clock
 gate latch, the retire and issue pipelines, and the longest round trip of
 the stateful ALU array (32 cycles), which takes the same reset. After
 ``core_rst_n`` rises, ``desc_ready`` rises within 8 cycles. After
-``hresetn`` rises, an AHB transfer may start in the first ``hclk`` cycle.
+``hresetn`` rises, an AHB transfer may start in the first ``hclk`` cycle,
+and ``hresetn`` must stay high for at least two ``hclk`` cycles before it
+falls again, so that its synchronized copy has risen.
 An access to a core register made before the bridge is ready waits for it.
