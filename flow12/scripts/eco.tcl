@@ -65,9 +65,12 @@ report_check_types -max_slew -max_capacitance -violators
 # registers' mean clock arrival (61.0 ps at 820 MHz, 58.8 ps at 850 MHz). On
 # base_pad the tree put the descriptor slot 0's registers 62.3 ps early at
 # the slow corner, under SLVT and LVT top-tree buffers while slot 1's ran
-# through LVT ones. A clock buffer or inverter one Vt slower (SL to L, L to
-# R) delays every register below it, a faster one advances them, and the
-# three flavours share footprint and pins, so no wire changes. Each round
+# through LVT ones. A clock buffer, inverter or gate one Vt slower (SL to L,
+# L to R) delays every register below it, a faster one advances them, and
+# the three flavours share footprint and pins, so no wire changes. Gates
+# count since 1.2's tree drives registers from them: the issue word's
+# registers sat 60 ps late under the issue gate with every buffer below it
+# already in SLVT. Each round
 # takes every port register beyond the bar (4% of the core period, below
 # the 850 MHz bar) and swaps the cell nearest to it on its clock path whose
 # registers all lie on the same side of the mean; hold and setup are
@@ -81,7 +84,7 @@ set skip_ports [setting ECO_PORT_SKEW_SKIP {*clk* scan_* test_mode}]
 set vt_order {SL L R}
 
 proc is_clock_cell { inst } {
-  return [regexp {^(BUF|INV|HB)[^_]*_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|ICG)[^_]*_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]
 }
 proc is_register { inst } {
   return [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
