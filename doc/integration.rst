@@ -13,13 +13,14 @@ Revisions
 
 The block ships in three revisions with the same outline, pins, pin order,
 macros, power grid, netlist function and scan chains, so any of them can be
-dropped into the same place in the floorplan. Release 1.2 (the current
-one) builds them on base revision 1.2, whose clock tree was rebuilt for
-power (doc/plan.rst, "Clock tree of base revision 1.2"); release 1.1's
-three revisions, on the 1.1 base, stay buildable (below) and their figures
-are kept beside 1.2's in this document.
+dropped into the same place in the floorplan. Release 1.3 (the current
+one) builds them from the mended RTL (round-robin window fill, synchronized
+fabric reset assertion) with revision 1.2's flow, whose clock tree was
+rebuilt for power (doc/plan.rst, "Clock tree of base revision 1.2").
+Releases 1.2 and 1.1 are rebuilt from checkouts of their commits, 22c8548
+and f12b68b; release 1.2's figures are kept beside 1.3's in this document.
 
-Release 1.2:
+Release 1.3:
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ Release 1.2:
      - Final database
      - Built by
      - Sign-off configuration
-   * - base 1.2
+   * - base
      - 820 MHz (1.2195 ns)
      - ``base12``
      - ``build/flow/results/asap7/mindanao_sched/base12/6_final.odb``
@@ -38,7 +39,7 @@ Release 1.2:
      - ``signoff/mindanao_sched_12.toml``
    * - 850 MHz grade
      - 850 MHz (1.1765 ns)
-     - ``base12`` (base 1.2's database)
+     - ``base12`` (the base's database)
      - ``build/flow/results/asap7/mindanao_sched/base12/6_final.odb``
      - ``make -f base12.mk final12``
      - ``signoff/mindanao_sched_850_12.toml``
@@ -49,18 +50,18 @@ Release 1.2:
      - ``make -f base12.mk eco900-12``
      - ``signoff/mindanao_sched_900_12.toml``
 
-Base 1.2 meets 850 MHz without a change (+29.9 ps at SS, run record
-signoff_grades_12): its 850 MHz round swapped nothing, so the 850 MHz
-grade of release 1.2 is base 1.2's own database, signed off with the
-850 MHz constraints. The 900 MHz grade is one round on base 1.2's routed
-database that only swaps cells to a faster threshold voltage (68 cells,
-0.12% of the base's placed cells, run signoff_900_12), so it keeps every
-footprint and wire; its configuration's frozen list compares it with base
-1.2's final database and keeps ports, logic, pins, pin order, outline and
+The base meets 850 MHz without a change (+31.8 ps at SS, run
+signoff_release_1_3), so the 850 MHz grade is the base's own database,
+signed off with the 850 MHz constraints, as in release 1.2. The 900 MHz
+grade is one round on the base's routed database that only swaps cells to
+a faster threshold voltage (96 cells, 0.17% of the base's placed cells,
+run signoff_release_1_3), so it keeps every
+footprint and wire; its configuration's frozen list compares it with the
+base's final database and keeps ports, logic, pins, pin order, outline and
 the M8 and M9 layers, and a goal holds the cells added, removed, resized
 and moved within 5%.
 
-``make signoff`` builds base 1.2 (the base flow's synthesis, floorplan and
+``make signoff`` builds the base (the base flow's synthesis, floorplan and
 placement, then the 1.2 tree, routing, repair and Vt-swap stages of
 ``base12.mk``), its final stage beside the 900 MHz round, and runs
 sign-off with ``--record`` and the project's own checks on each revision,
@@ -71,8 +72,7 @@ into ``build/signoff/mindanao_sched_12``,
 It never starts the flow or sign-off, and a revision whose database or
 sign-off run is missing fails before anything is written for it.
 
-Release 1.1 (``make signoff-11`` and ``make handoff-11`` on the same
-checkout, or ``make signoff`` on a checkout of its commit f12b68b):
+Release 1.1 (``make signoff`` on a checkout of its commit f12b68b):
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +106,13 @@ In release 1.1 both grades are rounds on the 1.1 base's routed database:
 the 850 MHz round swapped 55 cells (run signoff_850), the 900 MHz round 128
 (run signoff_900), against at most 5% of the base's 58,420 placed cells.
 
-The die is 306.29 x 75.60 um in every revision. Each figure below names
-its run: signoff_base12, signoff_850_12 and signoff_900_12 for release 1.2
-(reproduced byte for byte by run signoff_release_1_2), signoff_base_pass, signoff_850 and
+The die is 305.42 x 75.60 um in every revision of release 1.3, against
+306.29 x 75.60 um in releases 1.2 and 1.1, since the floorplan sizes the
+core from the synthesized area. The east edge and the pins along the long
+edges move with it, so a 1.3 revision takes the place of an earlier one
+only with its own LEF. Each figure below names its run:
+signoff_release_1_3 for release 1.3, signoff_base12, signoff_850_12 and
+signoff_900_12 for release 1.2, signoff_base_pass, signoff_850 and
 signoff_900 for release 1.1. A figure without a run is release 1.1's base
 (run signoff_base_pass), which ended ``SIGNOFF PASS``.
 
@@ -186,71 +190,69 @@ Insertion delay
 
 The block has its own clock trees, so the chip sees a fixed latency from
 each clock port to the registers. The table gives the mean arrival of the
-rising edge at the register clock pins (9,892 on ``core_clk``, 83 on
+rising edge at the register clock pins (9,907 on ``core_clk``, 85 on
 ``hclk``) and the furthest that any register at a port lies from that mean,
-which sign-off limits to 5% of the period. Release 1.2 (run
-signoff_base12) beside release 1.1 (run signoff_base_pass):
+which sign-off limits to 5% of the period. Release 1.3 (run
+signoff_release_1_3) beside release 1.2 (run signoff_base12):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
+     - 1.3 mean (ps)
+     - 1.3 port registers from the mean (ps)
      - 1.2 mean (ps)
      - 1.2 port registers from the mean (ps)
-     - 1.1 mean (ps)
-     - 1.1 port registers from the mean (ps)
    * - ``core_clk``
      - SS
+     - 384.8
+     - 47.5
      - 372.8
      - 50.2
-     - 458.0
-     - 44.3
    * - ``core_clk``
      - TT
+     - 286.0
+     - 38.6
      - 278.2
      - 39.4
-     - 343.0
-     - 35.7
    * - ``core_clk``
      - FF
+     - 231.3
+     - 35.1
      - 226.3
      - 34.2
-     - 279.9
-     - 30.2
    * - ``hclk``
      - SS
+     - 126.1
+     - 20.1
      - 128.4
      - 19.5
-     - 167.6
-     - 1.1
    * - ``hclk``
      - TT
+     - 87.9
+     - 13.5
      - 89.4
      - 13.1
-     - 118.9
-     - 1.9
    * - ``hclk``
      - FF
+     - 67.2
+     - 9.8
      - 68.2
      - 9.4
-     - 92.5
-     - 2.6
 
-The arrivals on ``core_clk`` spread over 152.4 ps at SS in 1.2 and 163.6 ps
-in 1.1 (sign-off's clock skew figure). Each run gives identical arrivals in
-the shift mode. In 1.1 the flow's report read 395 to 559 ps at the slow
-corner before the repair stage moved the early port registers later; in
-1.2 the port registers lay within 58.7 ps of the mean before that stage
-and within 50.2 ps after it (run record signoff_base12). In 1.2 the
-``hclk`` port registers lie further from their mean than in 1.1 (19.5
-against 1.1 ps at SS), well within the 200 ps bar; the cause was not
-traced.
+The arrivals on ``core_clk`` spread over 147.2 ps at SS in 1.3 and
+152.4 ps in 1.2 (sign-off's clock skew figure). Each run gives identical
+arrivals in the shift mode. In 1.3 the repair stage's Vt swaps on the
+tree, the issue gate among them, brought the port registers from 74.1 ps
+of the mean in the stage's own view to 47.5 ps in sign-off's (run record
+signoff_release_1_3). The ``hclk`` port
+registers lie about 20 ps from their mean at SS in 1.2 and 1.3, well
+within the 200 ps bar; the cause was not traced.
 
-The grades keep their base's clock network: the 1.2 grades read 1.2's
-means, spread and 50.2 ps at SS (runs signoff_850_12 and signoff_900_12,
-against bars of 58.8 and 55.6 ps), the 1.1 grades 1.1's (runs signoff_850
-and signoff_900).
+The grades keep their base's clock network: the 1.3 grades read the 1.3
+base's means, spread and 47.5 ps at SS (run signoff_release_1_3, against
+bars of 58.8 and 55.6 ps).
 
 Port budgets
 ------------
@@ -459,86 +461,53 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The grid is frozen for the ECO, so it was sized for 850 MHz activity with
-leakage at the grade's SLVT cap; at 900 MHz activity the drop is 2.03%,
-still within the limit. The static drop must stay within 3% on each
-rail (21 mV at 0.7 V). Power is taken at TT on the testbench's workload run
-in functional mode, and sign-off checks that the run's clock periods are the
-mode's.
+leakage at the grade's SLVT cap; at 900 MHz activity the drop is 1.94% in
+release 1.3, still within the limit. The static drop must stay within 3%
+on each rail (21 mV at 0.7 V). Power is taken at TT on the testbench's
+workload run in functional mode, and sign-off checks that the run's clock
+periods are the mode's. Release 1.3 (run signoff_release_1_3; the 850 MHz
+grade is the base's database, so its power differs from the base's only by
+the period):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base (run signoff_base_pass)
-     - 850 MHz grade (run signoff_850)
-     - 900 MHz grade (run signoff_900)
+     - Base
+     - 850 MHz grade
+     - 900 MHz grade
    * - total power, workload at TT
+     - 83.9 mW
      - 86.4 mW
-     - 89.0 mW
-     - 93.2 mW
+     - 90.4 mW
    * - of it the 12 SRAMs
      - 69.0 mW
      - 71.0 mW
      - 74.1 mW
    * - of it the clock network
-     - 6.8 mW
-     - 7.0 mW
-     - 7.4 mW
-   * - of it leakage
-     - 1.7 mW
-     - 1.7 mW
-     - 1.7 mW
-   * - static drop, ``VDD``
-     - 1.44% (10.1 mV), worst at an output buffer at the east edge
-     - 1.49% (10.4 mV), same point
-     - 1.56% (10.9 mV), same point
-   * - static drop, ``VSS``
-     - 1.89% (13.2 mV), worst at bank 1 of the result store
-     - 1.94% (13.6 mV), same point
-     - 2.03% (14.2 mV), same point
-
-In the base the ``VDD`` point lies at (303.7, 60.2) um and the ``VSS`` one
-at (299.7, 18.7) um.
-
-Release 1.2 on the same workload (the 850 MHz grade is base 1.2's
-database, so its power differs from the base's only by the period):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Base 1.2 (run signoff_base12)
-     - 850 MHz grade (run signoff_850_12)
-     - 900 MHz grade (run signoff_900_12)
-   * - total power, workload at TT
-     - 83.9 mW
-     - 86.4 mW
-     - 90.5 mW
-   * - of it the 12 SRAMs
-     - 69.0 mW
-     - 70.9 mW
-     - 74.1 mW
-   * - of it the clock network
-     - 4.5 mW
-     - 4.7 mW
+     - 4.6 mW
+     - 4.8 mW
      - 5.0 mW
    * - of it leakage
      - 1.7 mW
      - 1.7 mW
      - 1.7 mW
    * - static drop, ``VDD``
-     - 1.42% (9.9 mV), worst at the index-table SRAM of way 2
-     - 1.46% (10.2 mV), same point
-     - 1.52% (10.7 mV), same point
+     - 1.42% (9.9 mV), worst at a clock leaf buffer at the east edge
+     - 1.47% (10.3 mV), same point
+     - 1.54% (10.8 mV), same point
    * - static drop, ``VSS``
-     - 1.88% (13.2 mV), worst at bank 1 of the result store
+     - 1.80% (12.6 mV), worst at bank 1 of the result store
+     - 1.85% (13.0 mV), same point
      - 1.94% (13.6 mV), same point
-     - 2.03% (14.2 mV), same point
 
-Base 1.2's clock network takes 2.25 mW less than 1.1's at 820 MHz; the
-sequential, combinational, SRAM and leakage groups are within 0.2 mW of
-1.1's (run record signoff_base12). The ``VDD`` point of base 1.2 lies at
-(115.6, 59.3) um.
+In the base the ``VDD`` point lies at (285.6, 65.1) um and the ``VSS`` one
+at (298.8, 18.7) um. Release 1.2 on the same workload took 83.9, 86.4 and
+90.5 mW, with a clock network of 4.5, 4.7 and 5.0 mW and a drop on ``VSS``
+of 1.88%, 1.94% and 2.03% (runs signoff_base12, signoff_850_12 and
+signoff_900_12); release 1.1 took 86.4, 89.0 and 93.2 mW with a clock
+network of 6.8 to 7.4 mW (runs signoff_base_pass, signoff_850 and
+signoff_900).
 
 Estimates
 ---------
@@ -560,12 +529,12 @@ be treated with margin:
 Hand-off views
 --------------
 
-``make handoff`` writes each release 1.2 revision's views into
+``make handoff`` writes each release 1.3 revision's views into
 ``build/handoff/base``, ``build/handoff/850`` and ``build/handoff/900``
-(base 1.2, and base 1.2's database for the 850 MHz grade, so its layout,
+(the base, and the base's database for the 850 MHz grade, so its layout,
 abstract and netlists equal the base's; its models and SDC are the
-850 MHz ones). ``make handoff-11`` writes release 1.1's into
-``build/handoff11``. Each timing model is written in a session with its
+850 MHz ones). Earlier releases' views are written by ``make handoff`` on
+a checkout of their commits. Each timing model is written in a session with its
 corner alone.
 
 .. list-table::
