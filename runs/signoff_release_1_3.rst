@@ -173,7 +173,16 @@ so its ``lock`` item was not applicable. A second run of the base's
 configuration, with them beside it and without ``--record``
 (``--out build/signoff/mindanao_sched_12_lock``), compared the lock and
 the figures just recorded. ``make -f base12.mk clock-power-base12`` gave
-the clock network by level.
+the clock network by level, and ``make handoff`` wrote the three
+revisions' views (12 minutes; the read-back check passed on each). Sign-off
+draws the same two surviving mutants as in 1.2, 91 and 97;
+``make mutant-proofs`` on the mended RTL proved both again (803 s):
+
+.. code-block:: text
+
+   mutant 91: miter PASS, same miter on a caught mutant UNKNOWN
+   mutant 91: miter environment PASS, same proof on a known-bad issue unit FAIL
+   mutant 97: miter PASS, same miter on a caught mutant UNKNOWN
 
 This is not one ``make signoff`` from an empty build folder at 28a4eba.
 The stages up to detailed routing have the same inputs at both commits and
@@ -276,9 +285,6 @@ Not done or not checked
 -----------------------
 
 * One ``make signoff`` from an empty build folder at 28a4eba (above).
-* ``make mutant-proofs``: not run again. Sign-off draws the same two
-  survivors, 91 and 97, in ``sched_clock_gate`` and ``sched_ready_queue``,
-  which the mend did not change.
 * The picture of the 900 MHz round's swaps: ``flow/scripts/unit_picture.py
   --mark`` stopped, since two names in the round's list were not found in
   the final database (the first ``u_index_table/g_way[0].u_way/place7627``);

@@ -7,11 +7,11 @@ after every older operation on the same register index has written back,
 and retires every descriptor with its result on one of 16 reorder queues in
 arrival order. It is a flat ASAP7 block with 12 two-port SRAM macros, built
 for an 820 MHz core clock and a 250 MHz AHB-Lite control port, with
-850 MHz and 900 MHz speed grades made on the routed base. In release 1.2
-the base (revision 1.2, with a clock tree rebuilt for power) meets 850 MHz
-as it stands, so its 850 MHz grade is the base's own database, and the
-900 MHz grade is a timing ECO on it; in release 1.1 both grades are ECOs on
-the 1.1 base.
+850 MHz and 900 MHz speed grades made on the routed base. Release 1.3 lays
+out the mended RTL (a round-robin window fill in the reorder, and a
+synchronized assertion of the fabric reset) with revision 1.2's flow: the
+base meets 850 MHz as it stands, so its 850 MHz grade is the base's own
+database, and the 900 MHz grade is a timing ECO on it.
 
 ![routed block, coloured by unit](runs/signoff_base_pass_units.png)
 
@@ -21,23 +21,82 @@ index-table SRAMs, ready queue (green), reorder (orange) toward the east
 pins, SRAMs in dark grey, clock tree and repair buffers in grey. The grey
 oval in the south-west is the context state's gated clock subtrees.
 
-**Status: release 1.2. One `make signoff` from a clean checkout of commit
-22c8548 with an empty build folder signs off base revision 1.2 and its
-850 MHz and 900 MHz grades (run signoff_release_1_2, 2 h 38 min):
-`SIGNOFF PASS mindanao_sched_12: 28 passed`, `SIGNOFF PASS
-mindanao_sched_850_12: 28 passed`, `SIGNOFF PASS mindanao_sched_900_12:
-29 passed`, with the own checks passing on all three, and every database
-byte for byte that of the working build where the figures were measured.**
-Base 1.2 keeps the RTL, floorplan
-and placement of 1.1 and rebuilds the clock tree for power: its clock
-network takes 4.53 mW on the workload against 6.79 mW (-33%), total power
-83.9 against 86.4 mW, the mean register clock arrival at SS is 372.8 ps
-against 458.0 ps, setup at SS +72.9 ps against +56.0 ps and hold at FF
-+7.4 ps against +3.9 ps (run records signoff_base12 and
-signoff_grades_12). Release 1.1 (three revisions on the 1.1 base, run
-signoff_release_1_1) stays buildable: `make signoff-11` on this checkout,
-whose 1.1 flow files are unchanged, or `make signoff` on a checkout of its
-commit f12b68b.
+**Status: release 1.3. The base and its 850 MHz and 900 MHz grades are
+signed off on the mended RTL (run signoff_release_1_3, flow and
+configurations of commit 28a4eba): `SIGNOFF PASS mindanao_sched_12: 27
+passed` with `--record` (29 passed in a second run that also compared the
+lock and the record), `SIGNOFF PASS mindanao_sched_850_12: 28 passed`,
+`SIGNOFF PASS mindanao_sched_900_12: 29 passed`, with the own checks
+passing on all three.** The reorder now fills its windows round-robin, and the interface
+bounds the wait of a complete head (at most 18 retire words of other queues
+from 17 cycles after it is complete); the AHB front end takes the assertion
+of `hresetn` through a two-flop synchronizer. The base reads setup +74.8 ps
+at SS and hold +4.8 ps, 83.9 mW and a clock network of 4.59 mW; the
+900 MHz round swapped 96 cells. The run was not one `make signoff` from an
+empty build folder: the stages up to detailed routing ran on commit
+a078496 and were kept, since their inputs are the same at 28a4eba, and
+from the repair stage on every stage ran at 28a4eba (see Release 1.3).
+Releases 1.2 and 1.1 are rebuilt from checkouts of their commits, 22c8548
+and f12b68b.
+
+## Release 1.3
+
+- What changed since 1.2: the RTL (commit a078496). The reorder chose the
+  queue whose window it fills with a fixed priority toward queue 0, so a
+  high-numbered queue whose head was complete could wait without bound
+  while lower queues received traffic; the choice now rotates, as the
+  retire arbiter's does (interface, "Ordering outcomes"). The AHB-Lite
+  front end took `hresetn` straight as its synchronous reset, so an
+  asynchronous assertion reached flops and a clock-gate enable; the front
+  end is now in reset while `hresetn` and its synchronized copy are both
+  low, so assertion passes a two-flop synchronizer and the synchronous
+  release acts at once (interface, "Resets" and "Responses"). The
+  testbench checks the retire bound at every retire word and has the
+  starving case as the first step of `test=ordering`; `make reset-reach`
+  checks what an `hresetn` assertion reaches in the synthesized RTL, and
+  its self-test sees it fail on release 1.2's CSR. One flow change: the
+  1.2 repair stage may swap a clock gate's Vt for the port registers'
+  arrival (commit 28a4eba), since the issue word's registers sat 60.4 ps
+  late under the issue gate with every buffer below it already in SLVT.
+- Where: `rtl/sched_reorder.sv`, `rtl/sched_csr.sv`,
+  `tb/mindanao_sched_tb.sv`, `scripts/reset_reach.py`,
+  `tests/reset_reach/`, `flow12/scripts/eco.tcl`; the flow is otherwise
+  release 1.2's (`base12.mk`, `flow12/`, the 1.2 configurations). Release
+  1.1's base stages and its 850 and 900 MHz ECO rounds (`flow/scripts/eco.tcl`,
+  `flow/scripts/vt_swap.tcl`, `eco/`, `signoff/mindanao_sched.toml`,
+  `_850.toml`, `_900.toml`) stay in the tree, and release 1.3's build
+  does not run them; they run as released at commit f12b68b. CI runs the
+  base flow's synthesis and placement, which release 1.3 shares, and takes
+  `signoff/mindanao_sched.toml` for its RTL checks and the early check of
+  the placed database, none of which reads a 1.1 layout.
+- Commit: the RTL, flow, constraints and sign-off configurations of
+  release 1.3 are those of commit 28a4eba; later commits add documents,
+  run records, pictures and `runs/signoff.csv`.
+- Figures: run signoff_release_1_3 (run record of the same name), and the
+  timing excerpts `runs/timing_base13.rst`, `runs/timing_850_13.rst` and
+  `runs/timing_900_13.rst` from its reports.
+- How it was run: a clean clone with an empty build folder laid out the
+  RTL of a078496 up to the repair stage, which was stopped when its
+  port-register step came out 60.4 ps; after 28a4eba the same build ran
+  the repair stage and everything after it, then `make signoff` (stamps
+  compare content, so the earlier stages were kept). A single `make
+  signoff` from an empty build folder at 28a4eba was not run in this
+  release; the earlier stages' inputs are identical at both commits, and
+  the flow repeats exactly at its fixed thread counts, but that was not
+  checked by a second run.
+- Hand-off views: `make handoff` on the release 1.3 build wrote
+  `build/handoff/base`, `build/handoff/850` and `build/handoff/900`
+  (12 minutes), with the read-back check passing on each; not committed.
+- Departure from the job as written: none beyond release 1.2's (the
+  850 MHz grade's configuration has no `[frozen]` table, since the grade is
+  the base's own database).
+- Open: the list below.
+
+![release 1.3 base, clock wires by role](runs/signoff_release_1_3.png)
+
+Release 1.3's routed base (run signoff_release_1_3): red the clock trunk
+above the gates, orange the ungated leaf nets, blue the nets below the
+gates, black the gates.
 
 ## Release 1.2
 
@@ -61,9 +120,9 @@ commit f12b68b.
   stage scripts and settings, `grades.mk`), `design_12.json`,
   `design_850_12.json`, `design_900_12.json` and
   `signoff/mindanao_sched_12.toml`, `_850_12.toml`, `_900_12.toml`.
-  `make signoff` and `make handoff` now serve release 1.2; release 1.1's
-  flow (`flow/`, `eco/`, its configurations) is unchanged and served by
-  `make signoff-11` and `make handoff-11`.
+  At release 1.2 `make signoff` and `make handoff` served it; on this
+  checkout they lay out the mended RTL (release 1.3), so release 1.2 is
+  rebuilt by `make signoff` on a checkout of 22c8548.
 - Commit: the flow, constraints and sign-off configurations of release 1.2
   are those of commit 22c8548 (the flow of c2de990 with the stamp fix and
   the order of the whole-revision target); the release run ran on it.
@@ -102,48 +161,49 @@ black the gates; the 1.1 subtrees in the south-west corner are gone.
 The RTL was frozen at commit be33d5b with `READY_DEPTH` 32. After it only
 the RTL's check blocks changed (commit 2622837): each check now counts only
 once a reset has been seen at a clock edge, so that a run from random flop
-values cannot fire it. The logic is the same, but the synthesized gate
-mapping moved, so the base is rebuilt from that RTL: 52,876 synthesized
-cells (53,112 before), and a die of 306.29 x 75.60 um (23,155 um2, within
-the specification's 23,190 um2 outline; 306.72 x 75.60 um before), since the
-floorplan sizes the core for 52% utilization of the synthesized area with
-scan counted. From here on an RTL change needs a reason from a report, a
-review or a failing test, and coverage stays in CI.
+values cannot fire it. From there on an RTL change needs a reason from a
+report, a review or a failing test, and coverage stays in CI. Release 1.3
+changes the RTL for two such faults (commit a078496, reorder window fill
+and fabric reset assertion), each with a test that fails on release 1.2's
+RTL. Synthesis gives 52,623 cells (52,864 before), and the floorplan, which
+sizes the core for 52% utilization of the synthesized area with scan
+counted, a die of 305.42 x 75.60 um (23,090 um2; 306.29 x 75.60 um
+before).
 
 ## Targets and results
 
-Release 1.2 beside release 1.1. Each figure names its run; the release
-runs (signoff_release_1_2 and signoff_release_1_1) rebuilt the same
-databases byte for byte.
+Release 1.3 beside release 1.2. Each figure names its run.
 
-| Target | Limit | Release 1.2 | Release 1.1 |
+| Target | Limit | Release 1.3 | Release 1.2 |
 |---|---|---|---|
-| descriptors accepted, no shared indices | at least 99.9% of cycles | 100% (signoff_base12, bench `test=workload`) | 100% (signoff_base_pass) |
-| issues, no shared indices | at least 99.9% of cycles | 100% (signoff_base12) | 100% (signoff_base_pass) |
-| chain gap, write-back to next issue of the index | at most 7 cycles | 5 (signoff_base12, bench `test=chain`; 5 under full-rate traffic in `test=ordering`) | 5 (signoff_base_pass) |
-| chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles from acceptance to the issue word, with no other chain head waiting (signoff_base12, bench `test=ordering`) | 14 cycles (signoff_base_pass) |
-| line and branch coverage | at least 90% | 99.8% and 99.1% (signoff_base12) | the same (signoff_base_pass) |
-| mutants caught | 85% of 30, 70% of 20 control | 100% and 90%; survivors 91 and 97 proved equivalent outside sign-off (signoff_base12; `make mutant-proofs`, mutant_91_and_assertions) | the same (signoff_base_pass) |
-| core clock setup, 820 MHz | SS 0.63 V 100 C, 5% OCV | +72.9 ps (`func`, SS; signoff_base12) | +56.0 ps (signoff_base_pass) |
-| hold | met at SS, TT and FF | +7.4 ps at FF in `func` and in `shift` (signoff_base12) | +3.9 ps (`func`, FF); +5.0 ps in `shift` (signoff_base_pass) |
-| register clock-pin slew | at most 60 ps at TT | 46.5 ps (signoff_base12) | 59.5 ps (signoff_base_pass) |
-| Liberty slew limits | every pin | met (signoff_base12) | met (signoff_base_pass) |
-| port registers near the mean clock arrival | within 5% of the period | 50.2 ps at SS (61.0 ps bar at 820 MHz, 58.8 at 850, 55.6 at 900; signoff_base12) | 44.3 ps (signoff_base_pass) |
-| 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | `SIGNOFF PASS` on base 1.2's own database: no cell touched (the round swapped nothing); setup +29.9 ps (`func`, SS), hold +7.4 ps (FF), port skew 50.2 against 58.8 ps, IR drop 1.94%, 86.4 mW; no `[frozen]` check (see Release 1.2) (signoff_850_12) | `SIGNOFF PASS`: 55 cells resized (0.09%); setup +13.0 ps, hold +5.0 ps (FF), 89.0 mW; frozen check passes (signoff_850) |
-| 900 MHz grade: timing | sign-off at 1.1111 ns; hold met at SS, TT and FF in `func` and `shift` | `SIGNOFF PASS`; setup +5.4 ps (`func`, SS), +166.6 (TT), +234.3 (FF); hold +8.5 / +11.4 / +7.4 ps (`func`, SS / TT / FF), +7.4 ps in `shift` at FF (signoff_900_12) | setup +5.1 ps (SS); hold +3.9 ps (FF) (signoff_900) |
-| 900 MHz grade: changes | at most 5% of the base's placed cells touched; SLVT at most 35%; RTL, chains, macros, pins, outline, M8 and M9 frozen | round 1 swapped 68 cells to a faster Vt (0.12%), nothing added, removed or moved, no net rerouted; SLVT 15.9%; frozen check passes (signoff_900_12) | 128 cells (0.22%); SLVT 15.6% (signoff_900) |
-| 900 MHz grade: clock, power, IR | port registers within 5% of the period (55.6 ps) | port skew 50.2 ps at SS; clock-pin slew 46.5 ps at TT; 90.5 mW on the workload at TT; IR drop 2.03% (`VSS`), 1.52% (`VDD`) (signoff_900_12) | 44.3 ps; 59.5 ps; 93.2 mW; 2.03% and 1.56% (signoff_900) |
-| SLVT share | at most 35% (base aims at 30%) | 15.8% (signoff_base12) | 15.4% (signoff_base_pass) |
-| starting utilization | 52% | 52.1% at the floorplan (the same floorplan); 54.8% as sign-off counts the final core (signoff_base12) | 52.1%; 57.4% (signoff_base_pass) |
-| outline | at most 23,190 um2, 4:1 | 306.29 x 75.60 um, 23,155 um2, 4.05:1 | the same |
-| static IR drop | at most 3% per rail (base aims at 2.8%) | 1.88% (13.2 mV) on `VSS`, 1.42% on `VDD` (signoff_base12) | 1.89% and 1.44% (signoff_base_pass) |
-| power | goal `power_mw` at most 84.7 mW in base 1.2 (this job); none set in 1.1 | 83.9 mW on the bench workload, 69.0 mW of it the SRAMs' stated figure (signoff_base12) | 86.4 mW (signoff_base_pass) |
-| clock network power (this job, own script) | at most 5.1 mW; no other group more than 0.2 mW above 1.1's | 4.53 mW; sequential +0.005, combinational -0.21, leakage -0.016 mW against 1.1 (signoff_base12) | 6.79 mW (clock_power_base) |
-| mean register clock arrival at SS (this job) | at most 380 ps, spread at most 163.6 ps | 372.8 ps, spread 152.4 ps (signoff_base12) | 458.0 ps, 163.6 ps (signoff_base_pass) |
-| register clock-pin slew at TT (this job) | at most 55 ps; SRAM clock pins at most 60 ps | 46.5 ps; SRAMs 36.9 ps (signoff_base12) | 59.5 ps; 47.9 ps |
-| DRC, routing, LVS | clean | clean (LVS traces metal to pins only, the kit has no LVS deck) (signoff_base12) | clean (signoff_base_pass) |
-| instances | planned about 50,000, ceiling 100,000 | 52,864 synthesized, 56,699 placed (signoff_base12) | 52,864 and 58,420 (signoff_base_pass) |
-| ready-queue depth | 32 to 64 | 32 | 32 (first_synthesis) |
+| descriptors accepted, no shared indices | at least 99.9% of cycles | 100% (signoff_release_1_3, bench `test=workload`) | 100% (signoff_base12) |
+| issues, no shared indices | at least 99.9% of cycles | 100% (signoff_release_1_3) | 100% (signoff_base12) |
+| chain gap, write-back to next issue of the index | at most 7 cycles | 5 (signoff_release_1_3, bench `test=chain`; 5 under full-rate traffic in `test=ordering`) | 5 (signoff_base12) |
+| chain head wait under hot woken traffic | bounded (fairness rule) | 14 cycles from acceptance to the issue word, with no other chain head waiting (signoff_release_1_3, bench `test=ordering`) | 14 cycles (signoff_base12) |
+| retire of a complete queue head | at most 18 retire words of other queues from 17 cycles after it is complete (interface, "Ordering outcomes") | largest 17 over the bench's runs, 0 in `test=workload` and in the queue-15 case (signoff_release_1_3) | not bounded: 1,439 words in the queue-15 case, the workload fails the bound (bench of commit 5f62c78 on release 1.2's reorder) |
+| `hresetn` assertion | reaches no flop or clock-gate enable but a synchronizer's first stage | `make reset-reach` passes (one load, `u_csr.u_hresetn_sync.stage1`) | 42 loads, `hreadyout`, `hresp` and `u_held_gate`'s enable among them (`make reset-reach-selftest`) |
+| line and branch coverage | at least 90% | 99.8% and 99.1% (signoff_release_1_3) | the same (signoff_base12) |
+| mutants caught | 85% of 30, 70% of 20 control | 100% and 90%; the same survivors 91 and 97, in units that the mend left unchanged, proved equivalent outside sign-off (`make mutant-proofs` on the mended RTL: both miters and 91's environment pass, 803 s; mutant_91_and_assertions) (signoff_release_1_3) | the same (signoff_base12) |
+| core clock setup, 820 MHz | SS 0.63 V 100 C, 5% OCV | +74.8 ps (`func`, SS; signoff_release_1_3) | +72.9 ps (signoff_base12) |
+| hold | met at SS, TT and FF | +4.8 / +10.3 / +8.0 ps at SS / TT / FF, the same in `func` and `shift` (signoff_release_1_3) | +8.5 / +11.4 / +7.4 ps (signoff_base12) |
+| register clock-pin slew | at most 60 ps at TT | 47.2 ps (signoff_release_1_3) | 46.5 ps (signoff_base12) |
+| Liberty slew limits | every pin | met (signoff_release_1_3) | met (signoff_base12) |
+| port registers near the mean clock arrival | within 5% of the period | 47.5 ps at SS (61.0 ps bar at 820 MHz, 58.8 at 850, 55.6 at 900; signoff_release_1_3) | 50.2 ps (signoff_base12) |
+| 850 MHz grade | sign-off at 1.1765 ns, at most 5% of instances touched, SLVT at most 35% | `SIGNOFF PASS` on the base's own database, no cell touched; setup +31.8 ps (`func`, SS), hold +4.8 ps (SS) and +8.0 ps (FF), port skew 47.5 against 58.8 ps, IR drop 1.85%, 86.4 mW; no `[frozen]` check (signoff_release_1_3) | `SIGNOFF PASS` on base 1.2's own database; setup +29.9 ps, hold +7.4 ps (FF), 86.4 mW (signoff_850_12) |
+| 900 MHz grade: timing | sign-off at 1.1111 ns; hold met at SS, TT and FF in `func` and `shift` | `SIGNOFF PASS`; setup +5.0 ps (`func`, SS), +152.5 (TT), +211.1 (FF); hold +4.8 / +10.3 / +8.0 ps (SS / TT / FF), the same in `shift` (signoff_release_1_3) | setup +5.4 ps (`func`, SS); hold +7.4 ps (FF) (signoff_900_12) |
+| 900 MHz grade: changes | at most 5% of the base's placed cells touched; SLVT at most 35%; RTL, chains, macros, pins, outline, M8 and M9 frozen | round 1 swapped 96 cells to a faster Vt (0.17% as sign-off counts it), nothing added, removed or moved, no net rerouted; SLVT 16.2%; frozen check passes (signoff_release_1_3) | 68 cells (0.12%); SLVT 15.9% (signoff_900_12) |
+| 900 MHz grade: clock, power, IR | port registers within 5% of the period (55.6 ps) | port skew 47.5 ps at SS; clock-pin slew 47.2 ps at TT; 90.4 mW on the workload at TT; IR drop 1.94% (`VSS`), 1.54% (`VDD`) (signoff_release_1_3) | 50.2 ps; 46.5 ps; 90.5 mW; 2.03% and 1.52% (signoff_900_12) |
+| SLVT share | at most 35% (base aims at 30%) | 16.1% (signoff_release_1_3) | 15.8% (signoff_base12) |
+| starting utilization | 52% | 52.1% at the floorplan; 55.0% as sign-off counts the final core (signoff_release_1_3) | 52.1%; 54.8% (signoff_base12) |
+| outline | at most 23,190 um2, 4:1 | 305.42 x 75.60 um, 23,090 um2, 4.04:1 | 306.29 x 75.60 um, 23,155 um2, 4.05:1 |
+| static IR drop | at most 3% per rail (base aims at 2.8%) | 1.80% (12.6 mV) on `VSS`, 1.42% on `VDD` (signoff_release_1_3) | 1.88% and 1.42% (signoff_base12) |
+| power | goal `power_mw` at most 84.7 mW | 83.9 mW on the bench workload, 69.0 mW of it the SRAMs' stated figure (signoff_release_1_3) | 83.9 mW (signoff_base12) |
+| clock network power (release 1.2's job, own script) | at most 5.1 mW; no other group more than 0.2 mW above 1.1's | 4.59 mW; sequential +0.031, combinational -0.35, leakage -0.016 mW against 1.1 (signoff_release_1_3) | 4.53 mW (signoff_base12) |
+| mean register clock arrival at SS (release 1.2's job) | at most 380 ps, spread at most 163.6 ps | 384.8 ps, 4.8 ps over (open); spread 147.2 ps (signoff_release_1_3) | 372.8 ps, spread 152.4 ps (signoff_base12) |
+| register clock-pin slew at TT (release 1.2's job) | at most 55 ps; SRAM clock pins at most 60 ps | 47.2 ps; SRAMs 36.9 ps (signoff_release_1_3) | 46.5 ps; 36.9 ps (signoff_base12) |
+| DRC, routing, LVS | clean | clean (LVS traces metal to pins only, the kit has no LVS deck) (signoff_release_1_3) | clean (signoff_base12) |
+| instances | planned about 50,000, ceiling 100,000 | 52,623 synthesized, 56,640 placed (signoff_release_1_3) | 52,864 and 56,699 (signoff_base12) |
+| ready-queue depth | 32 to 64 | 32 | 32 |
 
 ## What is closed and what is open
 
@@ -231,53 +291,69 @@ Closed:
   revisions, own checks passing, the same databases as the signed-off runs
   (MD5), and `make handoff` on it writes the same views.
 
+- Release 1.3 (run signoff_release_1_3): the reorder's window fill made
+  round-robin and the fabric reset's assertion synchronized, each with a
+  test of the project's own that fails on release 1.2's RTL (bench
+  `test=ordering` and `test=workload`; `make reset-reach-selftest`), the
+  interface's retire bound and reset edges, the base and both grades signed
+  off with the own checks passing, and the repair stage's port-register
+  step extended to clock gates.
+
 Open:
 
-- Release 1.2's 850 MHz grade is base 1.2's database signed off at
-  1.1765 ns, with no `[frozen]` table and no touched-cells goal: the round
-  swapped nothing, and sign-off refuses a frozen start that is the final
-  layout itself (run record signoff_grades_12). The job asked for the
-  release 1.1 grade's `[frozen]` table and goals; this is the one
-  departure.
-- Base 1.2's repair stage still swaps seven clock cells for the port
-  registers (two leaf buffers of the issue register's gate to SLVT, five
-  ungated leaves to RVT). The tree alone put them within 58.7 ps of the
-  mean, inside the 61.0 ps bar; the swaps bring them to 50.2 ps, inside the
-  900 MHz grade's 55.6 ps bar, which they would miss by up to 3.1 ps
-  without (run record signoff_base12).
-- The 900 MHz grade's setup margin is the round's +5 ps (+5.4 ps at SS in
-  1.2, +5.1 in 1.1).
-- In base 1.2 the `hclk` port registers lie 19.5 ps from their mean at SS
-  (1.1: 1.1 ps), within the 200 ps bar; the cause was not traced.
+- Release 1.3 was not made by one `make signoff` from an empty build
+  folder: its stages up to detailed routing ran on commit a078496 and were
+  kept for 28a4eba, whose inputs to them are the same (see Release 1.3). A
+  clean run at 28a4eba is the next check.
+- The 850 MHz grade's configuration has no `[frozen]` table and no
+  touched-cells goal: the grade is the base's own database, and sign-off
+  refuses a frozen start that is the final layout itself (run record
+  signoff_grades_12).
+- The mean register clock arrival at SS is 384.8 ps, 4.8 ps over release
+  1.2's 380 ps target, with the tree unchanged on the mended RTL's
+  placement (384.6 ps at routing, before the repair stage); the spread,
+  147.2 ps, is within its bar. Not traced further.
+- The repair stage swaps 38 clock cells for the port registers, the issue
+  gate among them (run record signoff_release_1_3); without the gate the
+  issue word's registers would miss the 900 MHz grade's 55.6 ps bar.
+- The 900 MHz grade's setup margin is the round's +5 ps.
+- The `hclk` port registers lie 20.1 ps from their mean at SS (1.2:
+  19.5 ps), within the 200 ps bar; the cause was not traced.
+- The testbench's reorder bound is exact for write-backs; for a no-op it
+  starts the count at acceptance in `test=workload` and the queue-15 case
+  (stricter) and at a later issue or retire in the other runs (looser), so
+  the random runs (largest 17) do not tell release 1.2's reorder from the
+  mended one. The reset response is required from the fourth `hclk` edge,
+  one later than the interface's third, since no setup time is given; a
+  slave with a transfer of its own when `hresetn` falls is not checked
+  before that edge.
+- `make reset-reach` is structural and zero-delay on generic gates: it
+  shows neither that the mapped reset gate is glitch-free nor anything of
+  metastability, and it assumes `hresetn` has been high two edges, which
+  the interface now asks.
+- The testbench's chain-gap check predates the interface's new wording
+  (each woken context and rule-3 head ahead adds one cycle) and may be
+  stricter than it; it passes.
 - Three clock gates (ready-queue matrix, issue register, admission
-  decision) are open in 98% of the workload's cycles, and the 3,012
-  ungated registers' leaves take 1.6 mW of base 1.2's clock network at TT.
-  Whether those registers need a gate, or the others one, is for the RTL,
-  which the clock job did not change (run records clock_power_base,
-  signoff_base12).
+  decision) are open in 98% of the workload's cycles, and the ungated
+  registers' leaves take 1.66 mW of the clock network at TT. Whether those
+  registers need a gate, or the others one, was left (run records
+  clock_power_base, signoff_base12).
 - The reorder unit's spread west of its region was left, since the
   corrected estimates account for the setup gap.
-- Release 1.1 only (kept as released): the `scan_out[0]` clash is renamed
-  after routing rather than in the re-stitch (run record
-  restitch_name_trial); the port registers' early arrival is corrected by
-  Vt swaps on an uneven top tree, and register clock-pin slew at TT is
-  59.5 ps against the 60 ps bar; hold in `func` at FF is +3.9 ps; the
-  repair and Vt-swap stages read the flow's written SDC, whose hold view
-  of port paths is 10 ps pessimistic at FF (run record
-  hold_850_flow_view); the operand SRAMs are clocked up to 55 ps after the
-  registers' mean at SS (run record closure_sram_clock); the context
-  state's gated subtrees make the south-west corner the densest of the
-  block. Base 1.2 removes each of these (run record signoff_base12).
+- Release 1.1 only (kept as released): see run record signoff_base12 for
+  what base 1.2 removed (the `scan_out[0]` rename after routing, the uneven
+  top tree, the 59.5 ps clock-pin slew, +3.9 ps hold at FF, the flow SDC's
+  pessimistic hold view, the late operand SRAMs, the south-west subtrees).
 
 ## Release 1.1
 
-- How to build it now: `make signoff-11` (and `make handoff-11`, into
-  `build/handoff11`) on this checkout, whose release 1.1 flow, scripts,
-  constraints and configurations are unchanged (`git diff --stat f12b68b`
-  on `flow`, `eco`, `constraints`, the 1.1 configurations and
-  `own_checks.mk` shows nothing; `verify.mk` and `handoff.mk` gained the
-  1.2 targets and the `-11` names), or `make signoff` on a checkout of
-  commit f12b68b. Neither was run after release 1.2 was made.
+- How to build it now: `make signoff` on a checkout of commit f12b68b.
+  Release 1.1's flow, its ECO rounds and configurations stay in the tree
+  (`flow/`, `eco/`, `signoff/mindanao_sched.toml`, `_850.toml`,
+  `_900.toml`), outside CI; `make signoff-11` on this checkout would lay
+  out the mended RTL with that flow, which is not release 1.1 and was not
+  run.
 - What changed since 1.0: the 900 MHz grade (constraints
   `constraints/mindanao_sched_func_900.sdc`, configuration
   `signoff/mindanao_sched_900.toml`, rounds in `eco/`, flow variant
@@ -369,7 +445,8 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check and its self-test, and `signoff run --early` on the placed database |
+| `make ci` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check and its self-test, the `hresetn` reach check and its self-test, and `signoff run --early` on the placed database |
+| `make reset-reach`, `make reset-reach-selftest` | what an `hresetn` assertion reaches in the RTL synthesized to generic gates, with its synchronizers' second stages held at their released value (only a first stage may remain); the same on release 1.2's CSR (`tests/reset_reach/`), which must fail |
 | `make bench`, `make coverage`, `make mutants` | the testbench, coverage and mutants through `signoff` |
 | `make mutant-proofs` | the equivalence proofs of the surviving control mutants 91 and 97, and of the environment that 91's proof assumes (outside CI, about ten minutes) |
 | `make model` | the Rumur protocol models and their planted faults (outside CI) |
@@ -380,7 +457,7 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 | `make histogram-900` | the endpoints of the routed base that fail at 1.1111 ns at SS and TT, by unit and path group, and every cell on up to 50 failing paths per endpoint |
 | `make eco900-selftest` | the rounds' change count on the base with one cell moved and then swapped, which it must count |
 | `make eco900-view` | the 900 MHz rounds' timing view of the base (setup and hold at SS, TT and FF), to set beside sign-off's |
-| `make signoff` | release 1.2 from a clean checkout: base 1.2 to GDS (the base flow to placement, then `base12.mk`), its final stage beside the 900 MHz round, then `signoff run --record` and the own checks on base 1.2, the 850 MHz grade (base 1.2's database) and the 900 MHz grade, one after another; fails if any fails |
+| `make signoff` | release 1.3 from a clean checkout (release 1.2 at commit 22c8548): the base to GDS with revision 1.2's flow (the base flow to placement, then `base12.mk`), its final stage beside the 900 MHz round, then `signoff run --record` and the own checks on base 1.2, the 850 MHz grade (base 1.2's database) and the 900 MHz grade, one after another; fails if any fails |
 | `make signoff-11` | release 1.1 as released: the 1.1 base, its `signoff run --record` and own checks, then the 850 and 900 MHz rounds on it, each signed off and checked |
 | `make -f base12.mk signoff-12`, `signoff-850-12`, `signoff-900-12`, `signoff-all-12` | one 1.2 revision, or all three, built as needed, signed off (`SIGNOFF12_FLAGS=--record` to record) and checked by the own checks |
 | `make -f base12.mk eco900-12`, `eco850-12`, `view-900-12` | the 900 MHz round on base 1.2 to GDS in variant `eco900_12`; the same round at 850 MHz (`eco850_12`, which swaps nothing and which `make signoff` does not run); the round's database in sign-off's view, one session per corner |
