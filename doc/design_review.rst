@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading only the requirements
-and the plan, working concrete cases through it, and recomputing its
-budgets. A second reading of the plan later added three cases (S1 to S3).
-Each row gives the failing case, its severity, the fix now in the plan and
-the specification, and the test or run that covers it.
+The review reads only the requirements and the Mindanao-SCHED design plan,
+works concrete cases through them and recomputes the plan's budgets. Rows
+R1 to R12 come from a first reading and rows S1 to S3 from a second. Each
+row gives the failing case, its severity, the fix in the plan and in the
+Mindanao-SCHED interface document, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ the specification, and the test or run that covers it.
      - Four-phase handshake, bridge reset as a unit, held fields without
        reset loaded at request start, no core access until both sides are
        idle.
-     - bench ``test=reset_core``, ``test=reset_fabric``, ``test=reset_both``. The crossings check has not been run yet.
+     - bench ``test=reset_core``, ``test=reset_fabric``, ``test=reset_both``. Sign-off's crossings check passes on the bridge's synchronizers and held fields (run signoff_release_1_3).
    * - R7
      - Context 0 issues, the core is reset, context 0 is reused, and the
        stale write-back marks it done while its real operation is in the
@@ -86,22 +86,23 @@ the specification, and the test or run that covers it.
      - medium
      - The grid is sized for 850 MHz activity with leakage at the SLVT cap,
        and the base aims at 2.8%.
-     - 1.92% (13.4 mV) static drop at the bumps, sign-off run
-       signoff_first_pass at 820 MHz activity; 850 MHz not yet run
+     - static drop on ``VSS``, the worse rail, 1.80% (12.6 mV) at 820 MHz,
+       1.85% (13.0 mV) at 850 MHz and 1.94% (13.6 mV) at 900 MHz activity
+       (run signoff_release_1_3)
    * - R10
      - No logic between pin and flop was impossible for ``retire_ready``,
        ``hreadyout`` and handshake outputs after a reset.
      - high
      - One level of logic is allowed at these three places and constrained
        like any other path.
-     - bench ``test=stalls`` (``retire_ready`` toggling every cycle). The sdc and slack checks have not been run on a routed database yet.
+     - bench ``test=stalls`` (``retire_ready`` toggling every cycle). Sign-off's sdc and slack checks pass on the routed database (run signoff_release_1_3).
    * - R11
      - The ECO touches at most 2,500 instances, while a base closed at zero
        slack fails every endpoint within 43 ps of the 850 MHz period.
      - medium
      - The base repairs setup with 45 ps of margin and keeps SLVT within
        30%. The 850 MHz slack histogram is taken before the first ECO round.
-     - partly: on the first-pass layout (SLVT 14.8%) 76 endpoints fail at 1.1765 ns by up to 46.3 ps, with 272 cells (0.45%) on their paths (run histogram_850), and Vt swaps alone closed them in the flow with 173 cells resized (run eco850_trial); the rebuilt base has no histogram yet
+     - the base meets 1.1765 ns as it stands, with setup +31.8 ps at SS and SLVT at 16.1%, so the 850 MHz grade is the base's own database and touches no cell (run signoff_release_1_3)
    * - R12
      - A 32-bit seed does not define a 32-to-4-bit Toeplitz hash, which
        needs a 35-bit key.
@@ -139,15 +140,12 @@ the specification, and the test or run that covers it.
 Clock tree of base revision 1.2
 -------------------------------
 
-The clock tree of revision 1.2 changes the clock architecture, so its plan
-(Mindanao-SCHED design plan, section "Clock tree of base revision 1.2") was
-read against the released base's tree, broken down by level (run record
-clock_power_base), before the trials of run record clock_tree_trials. The
-rows name the trial or check that covers each finding. A first run of the
-tree stage (trial t1 in that record) was made before these rows were
-written, to see how the tree builder treats clock gates once their subtrees
-are no longer built, and it is recorded with the rest. The rows were
-then extended as the trials answered them.
+These rows read the base's clock tree (Mindanao-SCHED design plan, section
+"Clock tree of base revision 1.2") against release 1.1's tree broken down
+by level (run record clock_power_base). Each row names the trial of run
+record clock_tree_trials, or the check, that covers it. Trial t1 is a first
+run of the tree stage that shows how the tree builder treats clock gates
+whose subtrees it does not build.
 
 .. list-table::
    :header-rows: 1
@@ -199,12 +197,12 @@ then extended as the trials answered them.
        counter gates in 49%. Their subtrees are a full-rate clock, so their
        leaf buffers cost as much as ungated leaves.
      - medium
-     - Their leaf buffers are the smaller BUFx6f, sized for slew, not the
-       base's BUFx16f. Whether those registers need a gate at all is for the
-       RTL, which this revision does not change.
+     - Their leaf buffers are the smaller BUFx6f, sized for slew, not
+       release 1.1's BUFx16f. Whether those registers need a gate at all is a
+       question for the RTL and is left open.
      - clock power by level in each trial; listed as an open item
    * - C5
-     - Without the base's 82 delay buffers nothing evens the register tree
+     - Without release 1.1's 82 delay buffers nothing evens the register tree
        against the gates' tree except the builder's own balancing at its two
        roots.
      - medium

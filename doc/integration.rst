@@ -13,14 +13,10 @@ Revisions
 
 The block ships in three revisions with the same outline, pins, pin order,
 macros, power grid, netlist function and scan chains, so any of them can be
-dropped into the same place in the floorplan. Release 1.3 (the current
-one) builds them from the mended RTL (round-robin window fill, synchronized
-fabric reset assertion) with revision 1.2's flow, whose clock tree was
-rebuilt for power (doc/plan.rst, "Clock tree of base revision 1.2").
-Releases 1.2 and 1.1 are rebuilt from checkouts of their commits, 22c8548
-and f12b68b; release 1.2's figures are kept beside 1.3's in this document.
-
-Release 1.3:
+dropped into the same place in the floorplan. Release 1.3 builds them
+from the RTL of commit a078496 with revision 1.2's flow, whose clock tree
+is built for power (Mindanao-SCHED design plan, section "Clock tree of
+base revision 1.2").
 
 .. list-table::
    :header-rows: 1
@@ -52,14 +48,13 @@ Release 1.3:
 
 The base meets 850 MHz without a change (+31.8 ps at SS, run
 signoff_release_1_3), so the 850 MHz grade is the base's own database,
-signed off with the 850 MHz constraints, as in release 1.2. The 900 MHz
-grade is one round on the base's routed database that only swaps cells to
-a faster threshold voltage (96 cells, 0.17% of the base's placed cells,
-run signoff_release_1_3), so it keeps every
-footprint and wire; its configuration's frozen list compares it with the
-base's final database and keeps ports, logic, pins, pin order, outline and
-the M8 and M9 layers, and a goal holds the cells added, removed, resized
-and moved within 5%.
+signed off with the 850 MHz constraints. The 900 MHz grade is one round on
+the base's routed database that only swaps cells to a faster threshold
+voltage (96 cells, 0.17% of the base's placed cells, run
+signoff_release_1_3), so it keeps every footprint and wire. Its
+configuration's frozen list compares it with the base's final database and
+keeps ports, logic, pins, pin order, outline and the M8 and M9 layers, and
+a goal holds the cells added, removed, resized and moved within 5%.
 
 ``make signoff`` builds the base (the base flow's synthesis, floorplan and
 placement, then the 1.2 tree, routing, repair and Vt-swap stages of
@@ -72,49 +67,12 @@ into ``build/signoff/mindanao_sched_12``,
 It never starts the flow or sign-off, and a revision whose database or
 sign-off run is missing fails before anything is written for it.
 
-Release 1.1 (``make signoff`` on a checkout of its commit f12b68b):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Revision
-     - ``core_clk``
-     - Flow variant
-     - Final database
-     - Built by
-     - Sign-off configuration
-   * - base
-     - 820 MHz (1.2195 ns)
-     - ``base``
-     - ``build/flow/results/asap7/mindanao_sched/base/6_final.odb``
-     - ``make final``
-     - ``signoff/mindanao_sched.toml``
-   * - 850 MHz grade
-     - 850 MHz (1.1765 ns)
-     - ``eco850``
-     - ``build/flow/results/asap7/mindanao_sched/eco850/6_final.odb``
-     - ``make eco850``
-     - ``signoff/mindanao_sched_850.toml``
-   * - 900 MHz grade
-     - 900 MHz (1.1111 ns)
-     - ``eco900``
-     - ``build/flow/results/asap7/mindanao_sched/eco900/6_final.odb``
-     - ``make eco900``
-     - ``signoff/mindanao_sched_900.toml``
-
-In release 1.1 both grades are rounds on the 1.1 base's routed database:
-the 850 MHz round swapped 55 cells (run signoff_850), the 900 MHz round 128
-(run signoff_900), against at most 5% of the base's 58,420 placed cells.
-
-The die is 305.42 x 75.60 um in every revision of release 1.3, against
-306.29 x 75.60 um in releases 1.2 and 1.1, since the floorplan sizes the
-core from the synthesized area. The east edge and the pins along the long
-edges move with it, so a 1.3 revision takes the place of an earlier one
-only with its own LEF. Each figure below names its run:
-signoff_release_1_3 for release 1.3, signoff_base12, signoff_850_12 and
-signoff_900_12 for release 1.2, signoff_base_pass, signoff_850 and
-signoff_900 for release 1.1. A figure without a run is release 1.1's base
-(run signoff_base_pass), which ended ``SIGNOFF PASS``.
+The die is 305.42 x 75.60 um in every revision (run signoff_release_1_3),
+since the floorplan sizes the core from the synthesized area. Earlier
+releases' notes and views come from the checkouts of their commits (22c8548
+for release 1.2, f12b68b for 1.1), whose die of 306.29 x 75.60 um puts the
+east edge and the pins along the long edges elsewhere, so a 1.3 revision
+takes an earlier one's place only with its own LEF.
 
 Neighbours
 ----------
@@ -192,78 +150,85 @@ The block has its own clock trees, so the chip sees a fixed latency from
 each clock port to the registers. The table gives the mean arrival of the
 rising edge at the register clock pins (9,907 on ``core_clk``, 85 on
 ``hclk``) and the furthest that any register at a port lies from that mean,
-which sign-off limits to 5% of the period. Release 1.3 (run
-signoff_release_1_3) beside release 1.2 (run signoff_base12):
+which sign-off limits to 5% of the period (run signoff_release_1_3).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - 1.3 mean (ps)
-     - 1.3 port registers from the mean (ps)
-     - 1.2 mean (ps)
-     - 1.2 port registers from the mean (ps)
+     - Mean (ps)
+     - Port registers from the mean (ps)
    * - ``core_clk``
      - SS
      - 384.8
      - 47.5
-     - 372.8
-     - 50.2
    * - ``core_clk``
      - TT
      - 286.0
      - 38.6
-     - 278.2
-     - 39.4
    * - ``core_clk``
      - FF
      - 231.3
      - 35.1
-     - 226.3
-     - 34.2
    * - ``hclk``
      - SS
      - 126.1
      - 20.1
-     - 128.4
-     - 19.5
    * - ``hclk``
      - TT
      - 87.9
      - 13.5
-     - 89.4
-     - 13.1
    * - ``hclk``
      - FF
      - 67.2
      - 9.8
-     - 68.2
-     - 9.4
 
-The arrivals on ``core_clk`` spread over 147.2 ps at SS in 1.3 and
-152.4 ps in 1.2 (sign-off's clock skew figure). Each run gives identical
-arrivals in the shift mode. In 1.3 the repair stage's Vt swaps on the
-tree, the issue gate among them, brought the port registers from 74.1 ps
-of the mean in the stage's own view to 47.5 ps in sign-off's (run record
-signoff_release_1_3). The ``hclk`` port
-registers lie about 20 ps from their mean at SS in 1.2 and 1.3, well
-within the 200 ps bar; the cause was not traced.
+The arrivals on ``core_clk`` spread over 147.2 ps at SS (sign-off's clock
+skew figure, run signoff_release_1_3), and the shift mode gives identical
+arrivals. The repair stage's Vt swaps on the tree, the issue gate among
+them, bring the port registers from 74.1 ps of the mean in the stage's own
+view to 47.5 ps in sign-off's (run record signoff_release_1_3). The
+``hclk`` registers arrive in two groups: the 37 behind the bridge's
+holding gate (``held_data``, ``held_select``, ``held_write``) at 143 to
+146 ps at SS and the other 48 at 111 to 112 ps, so the port registers lie
+up to 20.1 ps from the mean, well within the 200 ps bar.
 
-The grades keep their base's clock network: the 1.3 grades read the 1.3
-base's means, spread and 47.5 ps at SS (run signoff_release_1_3, against
-bars of 58.8 and 55.6 ps).
+The grades keep the base's clock network and read the same means, spread
+and 47.5 ps at SS (run signoff_release_1_3), against bars of 58.8 and
+55.6 ps.
 
 Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the block's registers.
 In the constraints the port delays are set against the clock pin of the
-register whose arrival lies nearest that mean at all three corners
-(``u_context_state/g_context[178].stored_set[3]`` on ``core_clk`` and ``u_csr/held_data[11]``
-on ``hclk`` in run signoff_base_pass). A top-level run that times the
-block's ports should use the same reference, or the mean latency from the
-table above.
+register whose arrival lies nearest that mean at each corner. In run
+signoff_release_1_3 these are the same in every revision and in both
+modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - ``u_context_state/g_context[81].stored_way[0]``
+     - ``u_context_state/live[212]``
+     - ``u_context_state/g_context[114].stored_set[0]``
+   * - ``hclk``
+     - ``u_csr/hreadyout``
+     - ``u_csr/hreadyout``
+     - ``u_csr/u_core_reset_sync/stage1``
+
+A top-level run that times the block's ports should use the same
+reference. On ``core_clk`` the reference lies within 0.1 ps of the mean.
+On ``hclk`` no register lies near the mean, and the reference
+(``u_csr/hreadyout``) arrives 13.6 ps before it at SS, 8.9 ps at TT and
+6.2 ps at FF, so a run that takes the mean latency instead moves the
+``hclk`` budgets by that much.
 
 The outside share belongs to the neighbour. For an input it is the time
 from the clock edge to stable data at the block's pin, and for an output it
@@ -399,11 +364,13 @@ Scan chains
 There are nine chains, so no chain crosses clocks. Each scan flop has only
 an inverting output, so the chains invert at every stage. The flow writes
 the chain description, with each flop's position and inversion, to
-``scan_chains.txt`` in the base's results folder, and ``make handoff`` copies
-it into each revision's views as ``mindanao_sched_scan_chains.txt``. The
-850 MHz and 900 MHz rounds keep the chains, so the base's file serves all
-three revisions. The lengths below are those of the signed-off base (run
-signoff_base_pass), the same as the first pass's.
+``scan_chains.txt`` in the base's results folder
+(``build/flow/results/asap7/mindanao_sched/base12``), and ``make handoff``
+copies it into each revision's views as ``mindanao_sched_scan_chains.txt``.
+The 850 MHz grade is the base's database and the 900 MHz round keeps the
+chains, so the base's file serves all three revisions. The lengths below
+are those of the base in run signoff_release_1_3, whose scan shift
+simulation passed through all nine chains.
 
 .. list-table::
    :header-rows: 1
@@ -412,17 +379,17 @@ signoff_base_pass), the same as the first pass's.
      - Clock
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4, 6
+   * - 0, 2, 4, 5, 7
      - ``core_clk``
-     - 1,237
-     - inverted
-   * - 1, 3, 5, 7
-     - ``core_clk``
-     - 1,236
+     - 1,238
      - true
+   * - 1, 3, 6
+     - ``core_clk``
+     - 1,239
+     - inverted
    * - 8
      - ``hclk``
-     - 83
+     - 85
      - inverted
 
 Supplies
@@ -438,8 +405,8 @@ The chip feeds the block from bumps 10 um wide in two rows, at y 20 and
 alternate every 20 um along each row, so each rail's bumps are 40 um apart.
 Sign-off feeds each M9 strap under a bump at three points, at the row's
 height and 4 um either side (y 16, 20 and 24 um, and 56, 60 and 64 um),
-which makes 54 ``VDD`` and 48 ``VSS`` points. The static drop below holds
-only with every one of these bumps in place.
+which makes 54 ``VDD`` and 48 ``VSS`` points (run signoff_release_1_3).
+The static drop below holds only with every one of these bumps in place.
 
 .. list-table::
    :header-rows: 1
@@ -460,14 +427,14 @@ The bumps at 220 um and 240 um each land on two straps of their rail.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The grid is frozen for the ECO, so it was sized for 850 MHz activity with
-leakage at the grade's SLVT cap; at 900 MHz activity the drop is 1.94% in
-release 1.3, still within the limit. The static drop must stay within 3%
-on each rail (21 mV at 0.7 V). Power is taken at TT on the testbench's
-workload run in functional mode, and sign-off checks that the run's clock
-periods are the mode's. Release 1.3 (run signoff_release_1_3; the 850 MHz
-grade is the base's database, so its power differs from the base's only by
-the period):
+The static drop must stay within 3% on each rail (21 mV at 0.7 V). The
+grid is frozen for the ECO, so it was sized for 850 MHz activity with
+leakage at the grade's SLVT cap. At 900 MHz activity the drop is 1.94%
+(run signoff_release_1_3), still within the limit. Power is taken at TT on
+the testbench's workload run in functional mode, and sign-off checks that
+the run's clock periods are the mode's. The figures below are those of run
+signoff_release_1_3. The 850 MHz grade is the base's database, so its
+power differs from the base's only by the period.
 
 .. list-table::
    :header-rows: 1
@@ -501,13 +468,8 @@ the period):
      - 1.85% (13.0 mV), same point
      - 1.94% (13.6 mV), same point
 
-In the base the ``VDD`` point lies at (285.6, 65.1) um and the ``VSS`` one
-at (298.8, 18.7) um. Release 1.2 on the same workload took 83.9, 86.4 and
-90.5 mW, with a clock network of 4.5, 4.7 and 5.0 mW and a drop on ``VSS``
-of 1.88%, 1.94% and 2.03% (runs signoff_base12, signoff_850_12 and
-signoff_900_12); release 1.1 took 86.4, 89.0 and 93.2 mW with a clock
-network of 6.8 to 7.4 mW (runs signoff_base_pass, signoff_850 and
-signoff_900).
+The ``VDD`` point lies at (285.6, 65.1) um and the ``VSS`` one at
+(298.8, 18.7) um (run signoff_release_1_3).
 
 Estimates
 ---------
@@ -521,21 +483,20 @@ be treated with margin:
   are not affected.
 - Power counts each SRAM at what its typical Liberty tables give for the
   workload plus the 1.2 mW that the sign-off configuration states for it.
-  In run signoff_base_pass that is 54.6 mW from Liberty and 14.4 mW
-  stated, together 69.0 mW. The activity comes from a simulation without
-  cell delays, so glitch power is left out.
+  In the base in run signoff_release_1_3 that is 54.6 mW from Liberty and
+  14.4 mW stated, together 69.0 mW. The activity comes from a simulation
+  without cell delays, so glitch power is left out.
 - The static drop is computed from that power, so it is an estimate too.
 
 Hand-off views
 --------------
 
-``make handoff`` writes each release 1.3 revision's views into
+``make handoff`` writes each revision's views into
 ``build/handoff/base``, ``build/handoff/850`` and ``build/handoff/900``
 (the base, and the base's database for the 850 MHz grade, so its layout,
 abstract and netlists equal the base's; its models and SDC are the
-850 MHz ones). Earlier releases' views are written by ``make handoff`` on
-a checkout of their commits. Each timing model is written in a session with its
-corner alone.
+850 MHz ones). Each timing model is written in a session with its corner
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -568,21 +529,19 @@ The top must take four things into account when it uses these views:
 - The hand-off SDCs set their port delays through sign-off's clock-arrival
   helper (``at_mean_arrival``). A top-level flow without it can write the
   budgets above as numbers against the reference registers named there.
-  The helper chooses the register at each corner, and the choices differ:
-  a register chosen once and kept at the fast corner was 10.2 ps early
-  at the fast corner (run record hold_850_flow_view), so numbers must be
-  taken at each corner.
-- Hold inside the block is +3.9 ps at FF in the base, +5.0 ps in the
-  850 MHz grade and +3.9 ps in the 900 MHz grade, worst on a descriptor
-  input into an admission slot. Setup at SS is +56.0, +13.0 and +5.1 ps.
-  Flat timing at the top was not run here; the block leaves no more
-  margin than those figures for any difference a flat top-level analysis
-  finds on these paths.
+  The helper chooses the register at each corner, and the choices differ
+  (see the reference table in Port budgets), so numbers must be taken at
+  each corner.
+- Hold inside the block is +4.8 ps at SS and +8.0 ps at FF in every
+  revision (run signoff_release_1_3). At SS the worst path runs from a
+  write-back forwarding register into a ready-queue entry, and at FF along
+  the scan chain between two context-state registers. Setup at SS is
+  +74.8 ps in the base, +31.8 ps in the 850 MHz grade and +5.0 ps in the
+  900 MHz grade. Flat timing at the top was not run here. The block leaves
+  no more margin than those figures for any difference a flat top-level
+  analysis finds on these paths.
 
-The views of the base and the 850 MHz grade were built from runs
-signoff_base_pass and signoff_850, and again from the clean-checkout run
-signoff_release_clean, whose LEF, netlists, Liberty models and SDCs are
-byte for byte the same (run record signoff_release_clean). Those of the
-900 MHz grade were built from run signoff_900 (run record handoff_views).
-The models have not yet been compared with sign-off's own timing of the
-block or used in a top-level run.
+The views of the three revisions are built from run signoff_release_1_3,
+and the read-back check passes on each (run record signoff_release_1_3).
+The models have not been compared with sign-off's own timing of the block
+or used in a top-level run.

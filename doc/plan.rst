@@ -7,8 +7,9 @@ stateful ALU array only after every older descriptor on the same index has
 written its result back. Descriptors on different indices issue at one per
 cycle, and every descriptor leaves on one of 16 reorder queues in its arrival
 order. The block is a flat ASAP7 strip of about 50,000 instances with 12
-two-port SRAM macros, closed at 820 MHz and then at 850 MHz and at 900 MHz by
-timing ECOs on the routed base.
+two-port SRAM macros, closed at 820 MHz. The same database signs off at
+850 MHz, and a timing ECO on the routed base that only swaps threshold
+voltages makes the 900 MHz grade.
 
 What is seen at the ports and registers is specified in the Mindanao-SCHED
 interface document. This plan describes how the block is built.
@@ -193,8 +194,9 @@ it matters.
 Clocks and resets
 -----------------
 
-``core_clk`` (820 MHz, 850 MHz and 900 MHz in the ECO revisions) and ``hclk`` (250 MHz)
-are asynchronous. The only crossings are the CSR bridge and the resets.
+``core_clk`` (820 MHz in the base, 850 MHz and 900 MHz in the two grades)
+and ``hclk`` (250 MHz) are asynchronous. The only crossings are the CSR
+bridge and the resets.
 
 Both resets are synchronized on both edges. An asynchronous assertion
 reaching the handshake outputs directly could drop ``desc_ready`` or
@@ -231,16 +233,17 @@ A gate's enable is the functional enable OR the domain's synchronized reset
 OR ``test_mode``, so gated flops see the synchronous reset. The minimum
 reset length counts the gate latch.
 
-The placer pulls each clock gate toward the logic of its enable, up to
-60 um from its flops. Before the clock tree is built, every gate is moved to
-the centroid of its flops, so that its subtree starts among them and the
-long wire is the enable. Clock nets route on M4 to M7.
+The placer pulls each clock gate toward the logic of its enable, 15.3 um
+from the centroid of its flops on average and up to 87.5 um (tree stage of
+run signoff_release_1_3). Before the clock tree is built, every gate is
+moved to the centroid of its flops, so that its subtree starts among them
+and the long wire is the enable. Clock nets route on M4 to M7.
 
 Timing budget
 -------------
 
 The slow corner is SS, 0.63 V, 100 C with 5% OCV on cells and nets and 10%
-on the SRAMs. Hold is checked at the slow and fast corners.
+on the SRAMs. Hold is checked at the slow, typical and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +278,8 @@ on the SRAMs. Hold is checked at the slow and fast corners.
      - unchanged
 
 The inside figure is the period less the outside delay and the setup
-uncertainty. Every data port is registered, so these budgets hold in both
-revisions. Three places take one level of logic and are constrained like any
+uncertainty. Every data port is registered, so these budgets hold in every
+revision. Three places take one level of logic and are constrained like any
 other path: ``retire_ready`` is the load enable of the retire output register
 and its skid buffer, the AHB address-phase decode feeds ``hreadyout`` and
 ``hresp``, and the handshake outputs are gated by the synchronized reset.
@@ -286,23 +289,31 @@ most 5% of the instances. About 2,500 cells cannot repair a base that ends
 at zero slack, so the base flow repairs setup with 45 ps of margin over its
 820 MHz constraints and keeps SLVT within 30% of the cells, which leaves the
 ECO five points of SLVT. The base signs off with the real 820 MHz
-constraints.
+constraints. It meets the 850 MHz constraints as it stands (setup +31.8 ps
+at SS with SLVT at 16.1%, run signoff_release_1_3), so the 850 MHz grade is
+the base's own database signed off with them, and no cell is touched.
 
-The 900 MHz step takes 108.4 ps from every core path, and on the released
-base it left 87 endpoints failing by up to 52.4 ps at SS, nearly all in the
-reorder's queue-head fill (run record histogram_900). The grade is planned
-as rounds on the routed base in the order the paths justify: Vt swaps
-first, then sizing and buffering with the touched nets routed again, then
-cell moves or clock-arrival changes only where the paths name them as the
-cause. Each round times the database as sign-off does, three corners at
-once with the constraints sourced after its own extraction (run record
-timing_view_900). The first round, 128 Vt swaps (0.22% of the cells), met
-the grade (run signoff_900: setup +5.1 ps at SS, hold +3.9 ps at FF), so
-no second round was made. Hold at FF stays the base's +3.9 ps, and the
-clock arrivals are the base's: 458.0 ps mean at SS, 163.6 ps spread, port
-registers within 44.3 ps of the mean against the 55.6 ps bar. On the bench
-workload at 900 MHz the block takes 93.2 mW at TT and the static drop is
-2.03% on ``VSS``.
+The 900 MHz step takes 108.4 ps from every core path, and on the base it
+leaves 56 endpoints failing by up to 33.6 ps at SS (run
+signoff_release_1_3). The grade is planned as rounds on the routed base in
+the order the paths justify. Vt swaps come first, then sizing and buffering
+with the touched nets routed again, then cell moves or clock-arrival
+changes only where the paths name them as the cause. Each round times the
+database with sign-off's Liberty and its own extraction, with the
+constraints sourced after the extraction and the three corners in one
+session (run record timing_view_900). That session reads port paths up to
+2.6 ps away from sign-off's one-corner sessions, so a swap that takes a
+cell's hold slack below the smaller of its old value and 5 ps at any
+corner is undone (run record stage_view_base12).
+
+The first round swaps 96 cells to a faster Vt (0.17% of the cells as
+sign-off counts them), 37 of them in the reorder, 36 in the context state
+and 16 in admission. It meets the grade with setup +5.0 ps at SS and hold
++8.0 ps at FF (run signoff_release_1_3), so no second round is made. Hold
+and the clock arrivals are the base's, with a mean of 384.8 ps at SS, a
+spread of 147.2 ps and the port registers within 47.5 ps of the mean
+against the 55.6 ps bar. On the bench workload at 900 MHz the block takes
+90.4 mW at TT, and the static drop is 1.94% on ``VSS``.
 
 Floorplan
 ---------
@@ -340,8 +351,9 @@ synthesized area. Signal routing uses M2 to M7.
 Every SRAM has its 210 signal pins on its west edge, on M4. A soft placement
 blockage 3 um wide runs along each west edge, with a 3 um band across the
 macro's end toward the middle of the strip, so that pin escapes and the
-corners where the south and north rows meet keep their tracks. Global
-routing overflowed at exactly those places before the blockages.
+corners where the south and north rows meet keep their tracks. Without
+the blockages, global routing overflows at exactly those places (run record
+grt_zero_overflow).
 
 Power grid
 ----------
@@ -350,31 +362,31 @@ The grid has M1 and M2 rails, M5 and M6 straps with macro grids over the
 SRAMs, sparse M7 straps, and an M8 and M9 mesh. M8 and M9 carry power only.
 The static drop must stay within 3% on each rail, counting 1.2 mW for each
 SRAM. The grid is frozen for the ECO, so it is sized for 850 MHz activity
-with leakage at the SLVT cap, and the base aims at 2.8%. The 900 MHz grade
-reads 2.03% on the same grid (run signoff_900).
+with leakage at the SLVT cap, and the base aims at 2.8%. On ``VSS``, the
+worse rail, run signoff_release_1_3 reads 1.80% in the base, 1.85% in the
+850 MHz grade and 1.94% in the 900 MHz grade.
 
 Clock tree of base revision 1.2
 -------------------------------
 
-Revision 1.2 of the base keeps the RTL, the floorplan and the placement of
-revision 1.1 and rebuilds the clock tree for power. In 1.1 the clock network
-takes 6.8 mW of the 17.4 mW that is not SRAM, two thirds of it at full rate
-above the clock gates: 203 top-tree buffers, 190 ungated leaves and 82
-delay buffers that even the ungated registers with the gated ones, which
-sit three cells deeper (run record clock_power_base). In 1.2 every register
-sits one cell below the tree, behind either a leaf buffer or a clock gate,
-and nothing is added only to delay.
+The base's clock tree is built for power. Every register sits one cell
+below the tree, behind either a leaf buffer or a clock gate, and nothing is
+added only to delay. The release 1.1 tree, which built a subtree below each
+gate and evened the ungated registers with the gated ones by 82 delay
+buffers, took 6.8 mW, two thirds of it at full rate above the gates (run
+record clock_power_base).
 
 Structure
 ~~~~~~~~~
 
 ``core_clk`` enters on the west edge, and the flow buffers the port net to
 the tree's root with three BUFx6f. The tree builder builds two H-trees from
-the root, both splitting along x first, the strip's long axis:
+the root, both splitting along x first, the strip's long axis (counts from
+the tree stage of run signoff_release_1_3):
 
-* the register tree over the 3,012 ungated registers, in leaf clusters of
+* the register tree over the 3,027 ungated registers, in leaf clusters of
   up to 28 registers within 35 um, each on a BUFx12;
-* the gate tree over the 593 clock-gate clock pins, in clusters of up to
+* the gate tree over the 592 clock-gate clock pins, in clusters of up to
   eight gates within 40 um.
 
 Each gate stands at the centroid of its registers and drives them itself.
@@ -386,18 +398,25 @@ registers within 20 um, and a gate with more than six leaves drives them
 through BUFx12 buffers, six leaves each. The tree builder builds nothing
 below a gate. It evens its two trees at their sinks with two delay buffers
 ahead of the register tree, and these are taken out after the tree is
-built: a gate at its own small load is faster than a loaded leaf buffer, so
+built. A gate at its own small load is faster than a loaded leaf buffer, so
 the ungated registers come out level with the gated ones without them
 (trials t9 and t13 in run record clock_tree_trials).
 
-The twelve SRAMs keep their own branch: their clock pins are taken off the
+The twelve SRAMs keep their own branch. Their clock pins are taken off the
 tree before it is built, and each SRAM gets a BUFx12 beside its clock pins,
 fed from the net that feeds the nearest ungated leaf driver, so that it is
 clocked with the registers. With these arrivals every SRAM keeps at least
-281 ps of read-data setup at SS and 9.6 ps of input hold at FF at global
-routing (trial t13), so no SRAM is moved to another level. Ungated leaves
-that the builder leaves wider than 45 um are split like the gates' leaves.
-The tree cells are LVT, the gates RVT, as in 1.1.
+386.6 ps of read-data setup at SS and 8.1 ps of input hold at FF (the
+project's clock power script on run signoff_release_1_3's layout), so no
+SRAM is moved to another level. Ungated leaves that the builder leaves
+wider than 45 um are split like the gates' leaves.
+
+The tree cells are LVT and the gates RVT. The repair stage then swaps
+clock cells one Vt faster or slower wherever a port register lies more than
+48.8 ps (4% of the period) from the mean arrival at SS, so that the
+grades' bars of 58.8 ps and 55.6 ps hold on the same tree. On the base it
+swaps 38 clock cells, the issue register's gate among them (run
+signoff_release_1_3).
 
 Insertion and spread
 ~~~~~~~~~~~~~~~~~~~~
@@ -430,111 +449,84 @@ them at global routing:
      -
      - about 375 to 390 ps
 
-The 1.1 tree reads 458 ps at SS with six BUFx16f in series at its root.
 The spread comes from three offsets: a directly driven gate against a
 loaded leaf buffer (about 25 ps), a gate with leaves against one without
-(about 40 ps), and a register's distance from its leaf driver. It stays
-within 1.1's 163.6 ps at SS. At global routing base 1.2 read a mean of
-385.6 ps and a spread of 157.0 ps; sign-off read 372.6 ps and 152.4 ps on
-its first routed run (run record base12_first_route).
+(about 40 ps), and a register's distance from its leaf driver. It must stay
+within 163.6 ps at SS.
 
-Result, beside revision 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Result
+~~~~~~
 
-Base 1.2 signed off with this tree (run record signoff_base12; release
-1.2, run signoff_release_1_2). Clock network by level at TT on the
-workload, from ``scripts/clock_power.tcl`` on each revision's sign-off
-layout, parasitics and activity (1.1: run record clock_power_base):
+The base signs off with this tree (run signoff_release_1_3). The clock
+network by level at TT on the workload comes from the project's clock
+power script on run signoff_release_1_3's layout, parasitics and activity:
 
 .. list-table::
    :header-rows: 1
 
    * - Level (``core_clk``)
-     - 1.1 cells
-     - 1.1 mW
-     - 1.2 cells
-     - 1.2 mW
-   * - root and tree delay buffers
-     - 82
-     - 0.772
-     - 0
-     - 0
+     - Cells
+     - mW
    * - top tree
-     - 203
-     - 2.200
-     - 106
-     - 1.553
+     - 105 (BUFx12, BUFx16f)
+     - 1.549
    * - leaf drivers, ungated
-     - 190
-     - 1.880
-     - 129
-     - 1.595
+     - 141 (BUFx12)
+     - 1.663
    * - clock gates
-     - 592 (ICGx1)
-     - 0.193
-     - 592 (ICGx3, ICGx5)
-     - 0.251
+     - 592 (ICGx3 to ICGx5)
+     - 0.242
    * - gated subtrees
-     - 604
-     - 0.300
-     - 14
-     - 0.122
+     - 16 (BUFx12)
+     - 0.142
    * - leaf drivers, gated
-     - 1,479 (BUFx16f)
-     - 1.007
-     - 1,449 (BUFx6f)
-     - 0.624
+     - 1,462 (BUFx6f)
+     - 0.608
    * - SRAM branches
-     - 12
-     - 0.307
-     - 12
+     - 12 (BUFx12)
      - 0.302
    * - port buffers, dummy loads, ``hclk``
-     - 252
-     - 0.129
-     - 97
-     - 0.088
+     - 98
+     - 0.085
    * - clock network
-     - 3,414
-     - 6.788
-     - 2,399
-     - 4.534
+     - 2,426
+     - 4.592
 
-Insertion and slews from sign-off (1.1: run signoff_base_pass):
+Insertion and slews are sign-off's (run signoff_release_1_3), and the SRAM
+figures come from the same clock power script:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.1
-     - 1.2
+     - Base
      - Budget or bar
    * - mean register arrival at SS / TT / FF
-     - 458.0 / 343.0 / 279.9 ps
-     - 372.8 / 278.2 / 226.3 ps
+     - 384.8 / 286.0 / 231.3 ps
      - 375 to 390 ps at SS (budget above); at most 380 ps (job)
    * - register spread at SS
-     - 163.6 ps
-     - 152.4 ps
+     - 147.2 ps
      - at most 163.6 ps
    * - port registers from the mean at SS
-     - 44.3 ps
-     - 50.2 ps
+     - 47.5 ps
      - 61.0 ps (5% of the period)
    * - register clock-pin slew at TT
-     - 59.5 ps
-     - 46.5 ps
+     - 47.2 ps
      - 55 ps (job), 60 ps (sign-off)
-   * - SRAM clock-pin slew at TT (own script)
-     - 47.9 ps
+   * - SRAM clock-pin slew at TT
      - 36.9 ps
      - 60 ps
    * - SRAM arrivals from the register mean at SS
-     - up to +55 ps (operand SRAMs)
-     - -30.3 to +19.4 ps
+     - -30.4 to +8.3 ps
      - chosen per SRAM from its read-data setup and input hold
 
-By the registers' drivers at SS, 1.2's registers under a gate alone sit at
-336.1 ps, under an ungated leaf at 347.2 ps and under a gate's leaf
-buffers at 400.9 ps; that last offset (about 55 ps, one BUFx6f stage and
-its wire) is most of the spread, as the budget above expected.
+The mean lies within the budget but 4.8 ps above the job's 380 ps. The
+routed database reads 384.6 ps before the repair stage, so the offset does
+not come from the repair's swaps. Its cause was not traced further (run
+record signoff_release_1_3).
+
+By the registers' drivers at SS, the registers under a gate alone sit at
+353.5 ps, those under an ungated leaf at 355.6 ps and those under a gate's
+leaf buffers at 412.8 ps (the project's clock power script on run
+signoff_release_1_3's layout). That last offset, about 57 ps for one BUFx6f
+stage and its wire, is most of the spread, as the budget above expects.
