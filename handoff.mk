@@ -4,9 +4,10 @@ HANDOFF_REVISIONS ?= base 850 900
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_THREADS ?= 2
 
-# inputs of each revision: release 1.2's base 1.2 and its two grades
-# (base12.mk, flow12/grades.mk; the 850 MHz grade is base 1.2's database); 'make handoff-11' writes release 1.1's from
-# its databases and sign-off runs into build/handoff11
+# inputs of each revision: the base and its two grades (base12.mk,
+# flow12/grades.mk; the 850 MHz grade is the base's database). 'make
+# handoff-11' reads release 1.1's flow variants and sign-off folders and
+# writes build/handoff11.
 HANDOFF_RESULTS_base ?= $(FLOW_WORK)/results/asap7/mindanao_sched/base12
 HANDOFF_SIGNOFF_base ?= $(CURDIR)/build/signoff/mindanao_sched_12
 HANDOFF_FUNC_SDC_base ?= $(CURDIR)/constraints/mindanao_sched_func.sdc
@@ -17,8 +18,8 @@ HANDOFF_RESULTS_900 ?= $(FLOW_WORK)/results/asap7/mindanao_sched/eco900_12
 HANDOFF_SIGNOFF_900 ?= $(CURDIR)/build/signoff/mindanao_sched_900_12
 HANDOFF_FUNC_SDC_900 ?= $(CURDIR)/constraints/mindanao_sched_func_900.sdc
 HANDOFF_SHIFT_SDC ?= $(CURDIR)/constraints/mindanao_sched_shift.sdc
-# All three revisions share the base's scan chains, which the 1.2 tree stage
-# re-stitched.
+# All three revisions share the base's scan chains, which its tree stage
+# re-stitches.
 HANDOFF_CHAINS ?= $(HANDOFF_RESULTS_base)/scan_chains.txt
 
 .PHONY: handoff-11

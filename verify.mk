@@ -39,16 +39,17 @@ ci:
 	cat build/signoff_ci.log
 	tail -n 1 build/signoff_ci.log | grep -q '^SIGNOFF PARTIAL'
 
-# The whole sign-off of release 1.2: base revision 1.2 to GDS (the base
-# flow's synthesis, floorplan and placement, then the 1.2 tree and stages of
-# base12.mk) and the 850 and 900 MHz rounds on it (flow12/grades.mk), then
-# for each revision the command with --record and the project's own checks.
+# The release's sign-off: the base to GDS (the base flow's synthesis,
+# floorplan and placement, then the tree and later stages of base12.mk) and
+# the 900 MHz round on it (flow12/grades.mk), then for each revision the
+# command with --record and the project's own checks.
 signoff:
 	$(MAKE) --no-print-directory -f base12.mk signoff-all-12 SIGNOFF12_FLAGS=--record
 
-# Release 1.1's sign-off, as it was: the base flow to GDS and the 850 and
-# 900 MHz rounds on it, then for each revision the command and the project's
-# own checks. Its flow files are those of release 1.1.
+# Release 1.1's flow to sign-off: variant base to GDS and the 850 and
+# 900 MHz rounds on it, then for each revision the command and the
+# project's own checks. On this RTL it is no release; release 1.1 is built
+# by make signoff on its own commit.
 signoff-11: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mindanao_sched -j 8 --record || status=1; \
@@ -68,26 +69,43 @@ signoff-11: final
 	exit $$status
 
 # Excerpts of the three revisions' sign-off timing for runs/
-.PHONY: timing-excerpts
+EXCERPT_RUN := signoff_release_1_3
+.PHONY: timing-excerpts timing-excerpts-11
 timing-excerpts:
+	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched_12 --run $(EXCERPT_RUN) --out runs/timing_base13.rst
+	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched_850_12 --run $(EXCERPT_RUN) --out runs/timing_850_13.rst
+	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched_900_12 --run $(EXCERPT_RUN) --out runs/timing_900_13.rst
+
+# release 1.1's sign-off folders
+timing-excerpts-11:
 	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched --run signoff_base --out runs/timing_base.rst
 	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched_850 --run signoff_850 --out runs/timing_850.rst
 	scripts/timing_excerpt.py --signoff build/signoff/mindanao_sched_900 --run signoff_900 --out runs/timing_900.rst
 
-# Pictures of the three revisions' GDS, routing layers M2 and up (the cell,
+# Pictures of the revisions' GDS, routing layers M2 and up (the cell,
 # implant and M1 layers are left out, since at this scale they cover the core)
 PICTURE_HIDE := 1/0 1/251 2/0 3/251 7/0 10/0 11/0 12/0 13/0 16/0 17/0 18/0 19/0 19/251 21/0 88/0 97/0 98/0 100/0 235/0
-.PHONY: layout-pictures
+PICTURE_RESULTS := $(FLOW_WORK)/results/asap7/mindanao_sched
+PICTURE_LAYERS := --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE)
+.PHONY: layout-pictures layout-pictures-11
+
+# the base (which is also the 850 MHz grade) and the 900 MHz grade
 layout-pictures:
 	mkdir -p build/pictures
-	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds \
-	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE) --out build/pictures/base.png
-	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_WORK)/results/asap7/mindanao_sched/eco850/6_final.gds \
-	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE) --out build/pictures/850.png
-	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_WORK)/results/asap7/mindanao_sched/eco900/6_final.gds \
-	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide $(PICTURE_HIDE) --out build/pictures/900.png
-	$(PYTHON_EXE) flow/scripts/unit_picture.py $(FLOW_WORK)/results/asap7/mindanao_sched/eco900/6_final.odb \
-	  --mark $(FLOW_WORK)/reports/asap7/mindanao_sched/eco900/5_1_round1.tsv --width 1600 --out build/pictures/900_swaps.png
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(PICTURE_RESULTS)/base12/6_final.gds $(PICTURE_LAYERS) --out build/pictures/base.png
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(PICTURE_RESULTS)/eco900_12/6_final.gds $(PICTURE_LAYERS) --out build/pictures/900.png
+	$(PYTHON_EXE) flow/scripts/unit_picture.py $(PICTURE_RESULTS)/base12/6_final.odb --width 1600 --out build/pictures/base_units.png
+	$(PYTHON_EXE) flow/scripts/unit_picture.py $(PICTURE_RESULTS)/eco900_12/6_final.odb \
+	  --mark $(FLOW_WORK)/reports/asap7/mindanao_sched/eco900_12/5_1_round1.tsv --width 1600 --out build/pictures/900_swaps.png
+
+# release 1.1's flow variants
+layout-pictures-11:
+	mkdir -p build/pictures11
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds $(PICTURE_LAYERS) --out build/pictures11/base.png
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(PICTURE_RESULTS)/eco850/6_final.gds $(PICTURE_LAYERS) --out build/pictures11/850.png
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(PICTURE_RESULTS)/eco900/6_final.gds $(PICTURE_LAYERS) --out build/pictures11/900.png
+	$(PYTHON_EXE) flow/scripts/unit_picture.py $(PICTURE_RESULTS)/eco900/6_final.odb \
+	  --mark $(FLOW_WORK)/reports/asap7/mindanao_sched/eco900/5_1_round1.tsv --width 1600 --out build/pictures11/900_swaps.png
 
 # Reach of an hresetn assertion past its synchronizer, on the RTL alone
 RESET_REACH_DIR := build/reset_reach

@@ -42,7 +42,8 @@ def dump(database, listing, marked=None):
         out.write(f"DIE {die.xMin()} {die.yMin()} {die.xMax()} {die.yMax()}\n")
         for inst in block.getInsts():
             master = inst.getMaster()
-            name = inst.getName()
+            # the database escapes brackets in hierarchical names, the swap lists don't
+            name = inst.getName().replace("\\", "")
             if master.isBlock():
                 unit = "macro"
             elif master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
