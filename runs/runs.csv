@@ -57,3 +57,4 @@ signoff_release_1_2,22c8548 clean checkout,sign-off,72.9,0,7.4,0,0,8497.2,56699,
 signoff_release_1_3,28a4eba (stages to detailed routing run at a078496 and kept),sign-off,74.8,0,4.8,0,0,8492.2,56640,release 1.3 base on the mended RTL: SIGNOFF PASS (27 passed with --record; 29 in a second run with the lock); own checks pass; 38 port-register clock swaps incl. the issue gate; 83.9 mW; mean arrival 384.8 ps
 signoff_release_1_3_850,28a4eba,sign-off,31.8,0,4.8,0,0,8492.2,56640,850 MHz on the release 1.3 base's own database: SIGNOFF PASS (28 passed); own checks pass; 86.4 mW
 signoff_release_1_3_900,28a4eba,sign-off,5.0,0,4.8,0,0,8492.2,56640,900 MHz round 1 on the release 1.3 base: 96 Vt swaps (0.17%); SIGNOFF PASS (29 passed); frozen passes; own checks pass; 90.4 mW; SLVT 16.2%
+signoff_release_1_3_clean,9f02156 clean checkout,sign-off,74.8,0,4.8,0,0,8492.2,56640,release 1.3: make signoff from a clean checkout in 14084 s; SIGNOFF PASS for the base (28 passed with the lock) and the 850 (28) and 900 MHz (29) grades; own checks pass; databases equal signoff_release_1_3's (MD5); hand-off views equal and read back
