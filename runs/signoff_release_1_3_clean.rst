@@ -5,8 +5,8 @@ What was run
 ------------
 
 A clean clone of commit 9f02156 (the README of release 1.3), ``build``
-linked to a new, empty folder, the lock folder beside the checkout, and
-one call:
+linked to a new, empty folder, the locked files in place for sign-off's
+``lock`` check, and one call:
 
 .. code-block:: text
 
@@ -52,9 +52,8 @@ Verdicts
    xcheck: PASS (as above)
    slvt_share: PASS SLVT is 16.2% of the standard cells (limit 35%, aim 30%)
 
-With the lock folder beside the checkout the base's ``lock`` check ran and
-passed (run signoff_release_1_3's recorded run had no lock folder and
-counted 27). With ``--record`` sign-off writes each run's figures to
+The base's ``lock`` check ran and passed (run signoff_release_1_3's
+recorded run had no locked files in place and counted 27). With ``--record`` sign-off writes each run's figures to
 ``runs/signoff.csv`` and does not compare them; the file it wrote equals
 the committed one.
 
